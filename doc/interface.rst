@@ -1,0 +1,349 @@
+Marsala-XBAR interface
+======================
+
+Marsala-XBAR is one slice of the switch's crossbar plane. It takes cells from
+64 ingress links and delivers them on four egress links. An ingress asks for
+an output with a request, the slice answers with a grant when the output has
+room, and the ingress then sends the cell in a fixed window on its data link.
+Each output stores granted cells in its own 32-cell buffer and drains them to
+its egress link, one cell for each credit that the egress has returned.
+
+This document is the specification of what is seen at the ports and at the
+management registers. The plan (the companion document on architecture,
+floorplan and clocking) says how it is built. Everything here can be checked
+from the ports alone.
+
+Sizes and fixed latencies
+-------------------------
+
+All times are in cycles of ``clk``. Cycle numbers count rising edges, and a
+signal "in cycle n" is the value on the pin between edge n and edge n+1.
+
+============================  =======  ==================================================
+name                          value    meaning
+============================  =======  ==================================================
+``INPUTS``                    64       ingress links
+``OUTPUTS``                   4        egress links
+``SLOTS``                     32       cells buffered per output (31 data and 1 reply on output 0)
+``BEATS``                     4        64-bit beats per 32-byte cell
+``OUTSTANDING``               8        requests per input and output that may wait for a grant
+``GRANT_LATENCY``             4        request on the pins to its grant on the pins, uncontended
+``GRANT_LAG``                 2        grant on the pins to the cell's first beat on the pins
+``CREDIT_LAG``                8        grant on the pins to its ``ing_credit`` pulse
+``EGRESS_CREDITS_MAX``        63       egress credits the slice can hold per output
+``RESET_CYCLES``              4        shortest ``rst_n`` low time, in ``clk`` cycles
+``READY_DELAY``               8        cycles from the end of internal reset to ``ing_ready`` and ``egr_ready``
+``NEIGHBOUR_RESPONSE``        4        longest time a neighbour may take to act on a ready change
+============================  =======  ==================================================
+
+Ports
+-----
+
+Input ``i`` owns bits ``[64*i+63:64*i]`` of ``ing_data``, bits ``[2*i+1:2*i]``
+of ``req_port`` and ``gnt_port``, and bit ``i`` of every other per-input
+vector. Output ``o`` owns bits ``[64*o+63:64*o]`` of ``egr_data`` and bit ``o``
+of every per-output vector.
+
+=================  =====  =====  =====  ===========================================================
+port               dir    width  edge   function
+=================  =====  =====  =====  ===========================================================
+``clk``            in     1      west   core clock, 1.0 GHz
+``rst_n``          in     1      west   asynchronous reset, active low
+``scan_clk``       in     1      west   scan shift clock, 100 MHz, asynchronous to ``clk``
+``test_mode``      in     1      west   selects ``scan_clk`` and bypasses the reset synchronizer
+``scan_en``        in     1      west   scan shift enable
+``scan_in``        in     32     west   scan chain inputs
+``scan_out``       out    32     west   scan chain outputs
+``req_valid``      in     64     north  request strobe, one request per cycle per input
+``req_port``       in     128    north  requested output, 2 bits per input
+``req_mgmt``       in     1      north  management request from input 0
+``gnt_valid``      out    64     north  data grant, one cycle
+``gnt_port``       out    128    north  granted output, 2 bits per input, valid with ``gnt_valid``
+``gnt_mgmt``       out    1      north  management grant to input 0
+``ing_data``       in     4096   north  cell beats, 64 bits per input
+``ing_valid``      in     64     north  beat valid
+``ing_sop``        in     64     north  first beat of a cell
+``ing_eop``        in     64     north  last beat of a cell
+``ing_credit``     out    64     north  one pulse for each granted window
+``ing_ready``      out    1      north  the slice accepts requests and cells
+``egr_data``       out    256    south  cell beats, 64 bits per output
+``egr_valid``      out    4      south  beat valid
+``egr_sop``        out    4      south  first beat
+``egr_eop``        out    4      south  last beat
+``egr_mgmt``       out    1      south  the cell on output 0 is a management reply
+``egr_credit``     in     4      south  one pulse for each cell of room at the egress
+``egr_ready``      out    1      south  the slice accepts egress credits
+=================  =====  =====  =====  ===========================================================
+
+Every output is driven from a flip-flop, and every input except ``rst_n``,
+``scan_en`` and ``test_mode`` goes straight to a flip-flop. ``scan_out`` is
+driven low in functional mode. In functional mode ``test_mode`` and
+``scan_en`` must be 0.
+
+Normal operation
+----------------
+
+A cell takes the following steps. The cycle numbers are for one request with
+nothing else in the slice.
+
+===========  ==============================================================
+cycle        event
+===========  ==============================================================
+t            ``req_valid[i]`` is 1 and ``req_port`` names output ``o``
+t+4          ``gnt_valid[i]`` is 1 and ``gnt_port`` names ``o``
+t+6 .. t+9   the ingress drives the cell's four beats on input ``i``
+t+12         ``ing_credit[i]`` pulses
+t+14 ..      the cell leaves on output ``o``, if the egress holds a credit
+===========  ==============================================================
+
+Request link
+~~~~~~~~~~~~
+
+A request is one cycle with ``req_valid[i]`` at 1. It names an output on
+``req_port``. An ingress may send one request per cycle. The slice counts
+requests per input and output that have not been granted yet. An ingress must
+keep the number of its requests to output ``o`` that have not been granted,
+counted when it sends a new one and including it, at ``OUTSTANDING`` or below.
+A request that finds its counter already at ``OUTSTANDING`` is dropped, and
+``ERROR_FLAGS.REQUEST_OVERFLOW`` is set. Requests are never withdrawn: every
+accepted request is granted once.
+
+Input 0 asks for the management unit with ``req_mgmt``, in any cycle,
+independently of ``req_valid[0]``. At most one management request may wait for
+its grant. A second ``req_mgmt`` before the first one's ``gnt_mgmt`` has been
+seen is dropped and sets ``ERROR_FLAGS.MGMT_REQUEST``. ``req_mgmt`` on any
+other input does not exist.
+
+Grants
+~~~~~~
+
+A data grant is one cycle of ``gnt_valid[i]`` with the output on
+``gnt_port``. A management grant is one cycle of ``gnt_mgmt``, and
+``gnt_valid[0]`` is 0 in that cycle. The slice keeps these rules:
+
+- a grant answers an accepted request that has not been granted yet;
+- with no other request in the slice, a request's grant is on the pins exactly
+  ``GRANT_LATENCY`` cycles after it, and never earlier;
+- an input gets at most one grant in any four consecutive cycles;
+- an output gives at most one grant, data or reply, in any four consecutive
+  cycles;
+- an output grants only while it has a free slot for the cell, so its buffer
+  never holds more than ``SLOTS`` cells (31 data cells on output 0);
+- a disabled output gives no new data grant;
+- the management unit is granted only while it holds no command.
+
+Arbitration
+~~~~~~~~~~~
+
+Each output and the management unit (the five targets) picks one input per
+cycle. An output serves its requests in round-robin order. An input that was
+granted in one of the last three cycles is busy, and cannot be granted again.
+When an output's round-robin choice is busy, or is claimed by another target,
+the output places a claim on that input and reserves a slot for it, and it may
+still grant the next free input in the same cycle if it has a second free
+slot. An input with claims is granted only by its claiming targets, oldest
+claim first. An output holds one claim at a time, and serves its claim as soon
+as the input is free and its claim is the oldest. A full output places no
+claim, and disabling an output drops its claim and releases the slot.
+
+The round-robin pointer of an output moves past an input only when the output
+grants or claims it. While an input has a request waiting for output ``o``
+and ``o`` is enabled and has egress credits, ``o`` grants that input within
+600 cycles. The bench asserts this bound. The model of the scheduling pipeline
+checks the same property at its reduced size.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+===============================================  =====================================================================
+case                                             outcome
+===============================================  =====================================================================
+two outputs, or an output and the management     One target wins by a rotating priority over the five targets, which
+unit, pick the same free input in one cycle      moves past the winner each time a conflict is decided. The loser
+                                                 tries again in the next cycle. The ingress must accept either order.
+a request for a pair whose counter is at         The request is dropped and flagged, unless a grant for the same pair
+``OUTSTANDING``                                  is decided in the cycle the request reaches the counter. That grant
+                                                 is counted first, so the request is then accepted. Seen from the
+                                                 pins, a request that keeps the ingress's own count within
+                                                 ``OUTSTANDING`` is always accepted.
+a grant and a disable of the same output         A grant decided in the cycle in which the write to ``CONTROL``
+                                                 executes stands. No data grant for the output is decided after it.
+                                                 Every data grant for the output on the pins precedes the reply's
+                                                 first beat on output 0.
+a management reply and a data grant on           The reply goes first. A data grant waits for the next four-cycle
+output 0                                         opening of output 0.
+a data request and a management request from     Both are served. They are granted in different cycles, at least four
+input 0                                          cycles apart.
+an egress credit when the slice holds            The credit is dropped and ``ERROR_FLAGS.EGRESS_CREDIT_OVERFLOW`` is
+``EGRESS_CREDITS_MAX``                           set.
+===============================================  =====================================================================
+
+Data link and windows
+~~~~~~~~~~~~~~~~~~~~~
+
+A grant on the pins in cycle g opens a window of four cycles on the granted
+input, g+``GRANT_LAG`` to g+``GRANT_LAG``\ +3. The ingress drives one beat in
+each cycle of the window, in order. A correct cell has ``ing_valid`` at 1 in
+all four beats, ``ing_sop`` at 1 only in the first and ``ing_eop`` at 1 only
+in the last. The beats of a management grant carry a management command.
+
+A cell with any other framing is dropped: its beats are not delivered, its
+slot is freed, and ``DROPS[o]`` (``MGMT_DROPS`` for a command) counts it. A
+beat with ``ing_valid`` at 1 outside every window is ignored and sets
+``ERROR_FLAGS.STRAY_BEAT``. Windows of one input never overlap, because an
+input gets at most one grant in four cycles.
+
+Ingress credits
+~~~~~~~~~~~~~~~
+
+``ing_credit[i]`` pulses once for every window granted to input ``i``,
+``CREDIT_LAG`` cycles after the grant was on the pins. The pulse comes whether
+the cell was delivered, dropped for its framing, or taken by the management
+unit, so it never depends on what the ingress sent. An ingress that counts
+windows not yet acknowledged never sees more than three, and it may release a
+cell's storage on the pulse. A pulse for a data grant and one for a
+management grant on input 0 never fall in the same cycle.
+
+Egress link
+~~~~~~~~~~~
+
+The egress gives one credit, a one-cycle pulse on ``egr_credit[o]``, for each
+cell it has room for. The slice starts with no credits after reset. It holds
+up to ``EGRESS_CREDITS_MAX`` credits per output, and spends one for each cell
+it sends. A cell is sent as four beats in consecutive cycles, with
+``egr_valid`` at 1 in all of them, ``egr_sop`` in the first and ``egr_eop`` in
+the last. ``egr_data`` carries the beats in the order they arrived, and
+``egr_mgmt`` is 1 in all four beats of a management reply on output 0.
+Between cells ``egr_valid`` is 0 and ``egr_data`` is undefined. Credits that
+arrive while the output is idle are kept.
+
+Cells leave an output in the order in which their grants were given. A cell
+leaves no earlier than 10 cycles after its grant was on the pins. Cells leave
+back to back while the output holds credits and stored cells.
+
+Output enable
+~~~~~~~~~~~~~
+
+``CONTROL.OUTPUT_ENABLE[o]`` stops new data grants for output ``o`` when it is
+0, and nothing else. Cells already granted are written and counted, stored
+cells drain to the egress, requests keep waiting, and egress credits are
+kept. Management replies on output 0 ignore its enable bit, so a command can
+always re-enable output 0. Setting the bit again resumes grants.
+
+Management
+----------
+
+Input 0 sends a command in the window of a management grant. The slice takes
+in one command at a time. It executes it and writes a reply cell into output
+0's buffer, where one slot is kept for replies. The reply leaves on output 0
+with ``egr_mgmt`` set, in order with the data cells of output 0.
+
+Command and reply cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========  ===========  =================================================================
+beat      bits         command
+========  ===========  =================================================================
+0         ``[63:56]``  opcode: ``0x01`` read, ``0x02`` write
+0         ``[55:48]``  tag, returned in the reply
+0         ``[7:0]``    register address
+1         ``[31:0]``   write data
+2, 3                   not read
+========  ===========  =================================================================
+
+========  ===========  =================================================================
+beat      bits         reply
+========  ===========  =================================================================
+0         ``[63:56]``  opcode of the command with bit 7 set (``0x81``, ``0x82``)
+0         ``[55:48]``  tag of the command
+0         ``[47:40]``  status: ``0x00`` done, ``0x01`` no such register, ``0x02`` unknown
+                       opcode, ``0x03`` register is read-only
+0         ``[7:0]``    register address of the command
+1         ``[31:0]``   the register's value after the command (0 unless status is 0x00)
+all       other bits   0
+========  ===========  =================================================================
+
+A command with a framing error is dropped without a reply and counted in
+``MGMT_DROPS``. The management unit is free for the next command once the
+reply's last beat has been written, or once a bad command has been dropped.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide. Counters count from 0 after reset and wrap. A
+write to a read-only register is refused with status ``0x03``.
+
+==========  ===================  ======  ============  ==========================================================
+address     name                 access  reset         contents
+==========  ===================  ======  ============  ==========================================================
+``0x00``    ``ID``               RO      ``0x4D584241``  block identity
+``0x01``    ``CONTROL``          RW      ``0x0000000F``  ``[3:0]`` ``OUTPUT_ENABLE``, one bit per output
+``0x02``    ``SCRATCH``          RW      ``0x00000000``  free for software
+``0x03``    ``ERROR_FLAGS``      RW1C    ``0x00000000``  sticky protocol errors, written 1 clears a bit
+``0x04``    ``PROTOCOL_ERRORS``  RO      0             cycles in which any ``ERROR_FLAGS`` bit was raised
+``0x08+o``  ``CELLS_IN[o]``      RO      0             data cells written into output ``o``'s buffer
+``0x0C+o``  ``CELLS_OUT[o]``     RO      0             data cells sent on output ``o``
+``0x10+o``  ``DROPS[o]``         RO      0             data cells for output ``o`` dropped for framing
+``0x14``    ``MGMT_DROPS``       RO      0             management commands dropped for framing
+==========  ===================  ======  ============  ==========================================================
+
+Replies count in neither ``CELLS_IN[0]`` nor ``CELLS_OUT[0]``. Other
+addresses answer with status ``0x01``.
+
+``ERROR_FLAGS`` bits:
+
+===  ===========================  ==========================================================
+bit  name                         raised when
+===  ===========================  ==========================================================
+0    ``REQUEST_OVERFLOW``         a request finds its counter at ``OUTSTANDING``
+1    ``MGMT_REQUEST``             ``req_mgmt`` arrives while one is already waiting
+2    ``STRAY_BEAT``               ``ing_valid`` is 1 outside every window
+3    ``EGRESS_CREDIT_OVERFLOW``   an egress credit arrives at ``EGRESS_CREDITS_MAX``
+4    ``FRAMING``                  a data cell or command is dropped for its framing
+===  ===========================  ==========================================================
+
+A write sets ``CONTROL`` and ``SCRATCH`` from bits ``[31:0]`` of beat 1, with
+unused bits of ``CONTROL`` read as 0. A write to ``ERROR_FLAGS`` clears the
+bits that are 1 in the write data, and a flag raised in the same cycle stays
+set.
+
+Reset and ready
+---------------
+
+``rst_n`` is asynchronous at the pin and is synchronized to ``clk`` inside the
+slice. It must stay low for at least ``RESET_CYCLES`` cycles of a running
+``clk``, which gives every register at least two reset edges. Shorter pulses
+may be ignored or may reset the slice.
+
+``ing_ready`` and ``egr_ready`` fall at the first internal reset edge, stay
+low through reset, and rise ``READY_DELAY`` cycles after internal reset ends.
+While a ready signal is low the slice ignores every input behind it:
+requests, management requests and beats behind ``ing_ready``, and egress
+credits behind ``egr_ready``. No port accepts a transfer while the logic
+behind it is in reset.
+
+A reset of the slice alone, while its neighbours run, does the following:
+
+- every waiting request, claim, grant not yet used, stored cell and egress
+  credit is lost, and the counters and ``ERROR_FLAGS`` clear;
+- cells being sent on an egress link stop, possibly in mid-cell; the egress
+  drops a cell whose last beat it has not seen when ``egr_ready`` falls;
+- ``ing_credit`` pulses due for windows granted before the reset are not sent.
+
+The neighbours must react to ``ing_ready`` or ``egr_ready`` at 0 within
+``NEIGHBOUR_RESPONSE`` cycles. An ingress then drops all its requests, grants
+and credit counts for the slice and sends nothing until ``ing_ready`` is 1
+again. An egress drops its credit state and, once ``egr_ready`` is 1, gives
+its credits again. ``READY_DELAY`` is longer than ``NEIGHBOUR_RESPONSE`` plus
+the two register stages on each side, so nothing that a neighbour sent before
+it saw the reset reaches the slice's logic. A request or credit sent in the
+first cycle with ready at 1 is accepted.
+
+Test mode
+---------
+
+In scan shift mode ``test_mode`` and ``scan_en`` are 1 and every register but
+the reset synchronizer's runs on ``scan_clk``. The 32 scan chains run from
+``scan_in[k]`` to ``scan_out[k]`` and hold at most 600 flip-flops each. ASAP7
+scan flip-flops have only an inverted output, so the value shifted out may be
+inverted. The SRAMs are neither read nor written while ``scan_en`` is 1.
