@@ -772,7 +772,7 @@ model as its scoreboard. Its runs are short enough to run together in CI.
    * - ``test=backpressure``
      - egress credits withheld and given in bursts, and credits advertised
        while the slice is idle after reset
-   * - ``test=mgmt``
+   * - ``test=registers``
      - read and write of every register, replies in order with data, output
        0 disabled and re-enabled by management
    * - ``test=errors``
