@@ -209,8 +209,9 @@ pipeline model has three.
 Conflicts
 ~~~~~~~~~
 
-Two targets can pick the same free input in the same cycle. Claim services
-never meet, since only the oldest claim on an input can be served. When new
+Two targets can pick the same free input in the same cycle. A claim service
+never meets another grant, since only the oldest claim on an input can be
+served and new grants go only to unclaimed inputs. When new
 grants meet, the first target at or after a rotating priority over the five
 targets wins, and the losers do nothing in that cycle (no claim, no pointer
 move, no slot spent) and try again in the next. The priority moves past the
