@@ -75,9 +75,10 @@ port               dir    width  edge   function
 ``egr_ready``      out    1      south  the slice accepts egress credits
 =================  =====  =====  =====  ===========================================================
 
-Every output is driven from a flip-flop, and every input except ``rst_n``,
-``scan_en`` and ``test_mode`` goes straight to a flip-flop. ``scan_out`` is
-driven low in functional mode. In functional mode ``test_mode`` and
+Every output is driven from a flip-flop, and every input except the clocks,
+``rst_n``, ``scan_en`` and ``test_mode`` goes straight to a flip-flop.
+``scan_out`` carries the last flip-flop of each scan chain and has no meaning
+in functional mode. In functional mode ``test_mode`` and
 ``scan_en`` must be 0.
 
 Normal operation
@@ -273,19 +274,19 @@ Registers
 Registers are 32 bits wide. Counters count from 0 after reset and wrap. A
 write to a read-only register is refused with status ``0x03``.
 
-==========  ===================  ======  ============  ==========================================================
-address     name                 access  reset         contents
-==========  ===================  ======  ============  ==========================================================
+==========  ===================  ======  ==============  ==========================================================
+address     name                 access  reset           contents
+==========  ===================  ======  ==============  ==========================================================
 ``0x00``    ``ID``               RO      ``0x4D584241``  block identity
 ``0x01``    ``CONTROL``          RW      ``0x0000000F``  ``[3:0]`` ``OUTPUT_ENABLE``, one bit per output
 ``0x02``    ``SCRATCH``          RW      ``0x00000000``  free for software
 ``0x03``    ``ERROR_FLAGS``      RW1C    ``0x00000000``  sticky protocol errors, written 1 clears a bit
-``0x04``    ``PROTOCOL_ERRORS``  RO      0             cycles in which any ``ERROR_FLAGS`` bit was raised
-``0x08+o``  ``CELLS_IN[o]``      RO      0             data cells written into output ``o``'s buffer
-``0x0C+o``  ``CELLS_OUT[o]``     RO      0             data cells sent on output ``o``
-``0x10+o``  ``DROPS[o]``         RO      0             data cells for output ``o`` dropped for framing
-``0x14``    ``MGMT_DROPS``       RO      0             management commands dropped for framing
-==========  ===================  ======  ============  ==========================================================
+``0x04``    ``PROTOCOL_ERRORS``  RO      0               cycles in which any ``ERROR_FLAGS`` bit was raised
+``0x08+o``  ``CELLS_IN[o]``      RO      0               data cells written into output ``o``'s buffer
+``0x0C+o``  ``CELLS_OUT[o]``     RO      0               data cells sent on output ``o``
+``0x10+o``  ``DROPS[o]``         RO      0               data cells for output ``o`` dropped for framing
+``0x14``    ``MGMT_DROPS``       RO      0               management commands dropped for framing
+==========  ===================  ======  ==============  ==========================================================
 
 Replies count in neither ``CELLS_IN[0]`` nor ``CELLS_OUT[0]``. Other
 addresses answer with status ``0x01``.
@@ -334,9 +335,12 @@ The neighbours must react to ``ing_ready`` or ``egr_ready`` at 0 within
 ``NEIGHBOUR_RESPONSE`` cycles. An ingress then drops all its requests, grants
 and credit counts for the slice and sends nothing until ``ing_ready`` is 1
 again. An egress drops its credit state and, once ``egr_ready`` is 1, gives
-its credits again. ``READY_DELAY`` is longer than ``NEIGHBOUR_RESPONSE`` plus
-the two register stages on each side, so nothing that a neighbour sent before
-it saw the reset reaches the slice's logic. A request or credit sent in the
+its credits again. Ready stays low for at least ten cycles, two internal reset edges and
+``READY_DELAY``. A transfer that a neighbour launched before it acted on the
+low ready reaches the slice's logic at most seven cycles after ready fell
+(one register stage in the neighbour, ``NEIGHBOUR_RESPONSE``, its output
+register and the slice's input register), so it always meets ready at 0 and
+is dropped. A request or credit sent in the
 first cycle with ready at 1 is accepted.
 
 Test mode
