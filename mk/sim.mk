@@ -1,0 +1,50 @@
+# Slice testbench on the RTL: `make sim` runs every bench run of design.json,
+# `make sim-NAME` the one whose +test is NAME.
+
+SIM_DIR := $(BUILD)/tb
+SIM_CELL_SOURCE := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS := $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+SIM_DUT ?= $(wildcard rtl/*.sv) sim/fakeregfile_64x64.sv
+SIM_BENCH := tb/marsala_xbar_spec_pkg.sv tb/xbar_reference.sv tb/marsala_xbar_tb.sv
+SIM_INCLUDES := tb/marsala_xbar_tests.svh
+SIM_BINARY := $(SIM_DIR)/obj/Vmarsala_xbar_tb
+SIM_PERIOD := 1.0
+
+.PHONY: sim sim-%
+
+# The clock gate wrapper names the L cell, whose model the kit ships only as R
+$(SIM_CELLS): $(SIM_CELL_SOURCE)
+	mkdir -p $(dir $@)
+	awk '/^primitive altos_latch \(/ {keep = 1} keep {print} /^endprimitive/ {if (keep) exit}' $< > $@
+	sed -n '/^module ICGx2_ASAP7_75t_R /,/^endmodule/p' $< | sed 's/ICGx2_ASAP7_75t_R/ICGx2_ASAP7_75t_L/' >> $@
+
+$(SIM_BINARY): $(SIM_DUT) $(SIM_BENCH) $(SIM_INCLUDES) $(SIM_CELLS)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(NPROC) \
+	  --top-module marsala_xbar_tb -Itb --Mdir $(SIM_DIR)/obj -o Vmarsala_xbar_tb \
+	  $(SIM_CELLS) $(SIM_DUT) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 || (tail -40 $(SIM_DIR)/build.log; exit 1)
+
+# One run: its log, its time, and its last line
+define SIM_RUN
+name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+log=$(SIM_DIR)/logs/$$(echo "$$args" | sed 's/^+test=//; s/ .*//').log; \
+start=$$(date +%s.%N); \
+$(SIM_BINARY) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+last=$$(grep -v '^- ' $$log | tail -n 1); \
+if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; else verdict=FAIL; status=1; fi; \
+printf '%-70s %-5s %6.1f s  %s\n' "$$name" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"
+endef
+
+sim: $(SIM_BINARY)
+	@mkdir -p $(SIM_DIR)/logs
+	@status=0; \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/runs.txt; \
+	while read -r args; do $(SIM_RUN); done < $(SIM_DIR)/runs.txt; \
+	exit $$status
+
+sim-%: $(SIM_BINARY)
+	@mkdir -p $(SIM_DIR)/logs
+	@status=0; \
+	args=$$(python3 -c 'import json, sys; print([a for a in json.load(open("design.json"))["bench"]["plusargs"] if a.split()[0] == "+test=" + sys.argv[1]][0])' $*); \
+	$(SIM_RUN); \
+	exit $$status

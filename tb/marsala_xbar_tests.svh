@@ -1,0 +1,548 @@
+// Test programs of the slice bench, included into marsala_xbar_tb
+
+  // Uniform load on all inputs and outputs; the measured window gives the sustained rate
+  task automatic test_workload();
+    int warmup;
+    int window;
+    real lowest;
+    logic [31:0] value;
+    warmup = 1000;
+    window = 4000;
+    set_egress(EGRESS_GENEROUS, 16, 1000);
+    latency_probes();
+    clear_totals();
+    uniform_load(2, OUTSTANDING, 1000);
+    wait_cycles(warmup / 2);
+    read_register(ADDRESS_CELLS_IN + 8'(seed % OUTPUTS), value);
+    read_register(ADDRESS_CELLS_OUT + 8'((seed + 1) % OUTPUTS), value);
+    wait_cycles(warmup / 2);
+    measuring = 1;
+    wait_cycles(window);
+    measuring = 0;
+    lowest = 100.0;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      real percent;
+      percent = 100.0 * real'(measure_cells[o]) * real'(BEATS) / real'(measure_cycles);
+      $display("bench: output %0d sent %0d cells in %0d cycles, %0.1f%%", o, measure_cells[o], measure_cycles, percent);
+      if (percent < lowest) lowest = percent;
+    end
+    $display("FIGURE sustained_pct %0.1f", lowest);
+    assert (lowest >= 94.0)
+    else bench_error($sformatf("sustained rate %0.1f%% is below 94%%", lowest));
+    drain();
+    check_counters();
+    read_all_registers();
+  endtask
+
+  // Every input presses one output, with light traffic on the others
+  task automatic test_hotspot();
+    int hot;
+    int longest;
+    int fewest;
+    hot = seed % OUTPUTS;
+    set_egress(EGRESS_GENEROUS, 16, 1000);
+    reference.clear_longest_wait();
+    clear_totals();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < INPUTS; i++) begin
+      request_rate[i] = 1000;
+      target[i][hot] = OUTSTANDING;
+      if (i % 4 == 0)
+        for (int o = 0; o < OUTPUTS; o++)
+          if (o != hot) target[i][o] = 1;
+    end
+    wait_cycles(4000);
+    stop_requests();
+    drain();
+    longest = 0;
+    fewest = 1 << 30;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < INPUTS; i++) begin
+      if (reference.longest_wait[i][hot] > longest) longest = reference.longest_wait[i][hot];
+      if (grant_count[i][hot] < fewest) fewest = grant_count[i][hot];
+    end
+    $display("bench: hot output %0d gave %0d grants, fewest to one input %0d, longest wait %0d cycles",
+             hot, output_grants[hot], fewest, longest);
+    assert (longest <= FAIRNESS_BOUND && fewest >= 4)
+    else bench_error("hot output starves an input");
+    check_counters();
+  endtask
+
+  // Egress credits given while idle after reset, withheld, trickled and returned
+  task automatic test_backpressure();
+    int held [OUTPUTS];
+    int sent_before [OUTPUTS];
+    set_egress(EGRESS_WITHHOLD, 0, 0);
+    wait_cycles(50);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      egress_mode[o] = EGRESS_BUDGET;
+      egress_budget[o] = 8;
+    end
+    wait_cycles(30);
+    set_egress(EGRESS_WITHHOLD, 0, 0);
+    wait_cycles(200);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      held[o] = reference.held_credits(o);
+      assert (held[o] == 8)
+      else bench_error($sformatf("output %0d holds %0d credits after eight were given while idle", o, held[o]));
+    end
+    clear_totals();
+    for (int o = 0; o < OUTPUTS; o++) sent_before[o] = cells_out[o];
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 48; i++) begin
+      request_rate[i] = 1000;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        target[i][o] = 1;
+        budget[i][o] = 1;
+      end
+    end
+    wait_cycles(1500);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      assert (cells_out[o] - sent_before[o] == 8 && output_grants[o] == 8 + capacity(o))
+      else bench_error($sformatf("output %0d sent %0d cells and gave %0d grants with 8 credits, expected 8 and %0d",
+                                 o, cells_out[o] - sent_before[o], output_grants[o], 8 + capacity(o)));
+    end
+
+    // Trickled credits under moderate load
+    uniform_load(1, 3, 200);
+    set_egress(EGRESS_RANDOM, 8, 300);
+    wait_cycles(1500);
+
+    // Two outputs stall while the others run
+    egress_mode[1] = EGRESS_WITHHOLD;
+    egress_mode[3] = EGRESS_WITHHOLD;
+    egress_mode[0] = EGRESS_GENEROUS;
+    egress_mode[2] = EGRESS_GENEROUS;
+    wait_cycles(800);
+    set_egress(EGRESS_RANDOM, 20, 500);
+    wait_cycles(800);
+    drain();
+    check_counters();
+  endtask
+
+  // Every register, every status code, and the counters after traffic
+  task automatic test_registers();
+    logic [7:0] absent [10];
+    logic [7:0] unknown [8];
+    logic [7:0] read_only [15];
+    logic [31:0] patterns [5];
+    logic [31:0] value;
+    absent = '{8'h05, 8'h06, 8'h07, 8'h15, 8'h16, 8'h17, 8'h18, 8'h3F, 8'h80, 8'hFF};
+    unknown = '{8'h00, 8'h03, 8'h04, 8'h7F, 8'h80, 8'h81, 8'h82, 8'hFF};
+    patterns = '{32'hA5A5_5A5A, 32'hFFFF_FFFF, 32'h0000_0000, 32'h1234_5678, $urandom};
+    read_only[0] = ADDRESS_ID;
+    read_only[1] = ADDRESS_PROTOCOL_ERRORS;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      read_only[2 + o] = ADDRESS_CELLS_IN + 8'(o);
+      read_only[6 + o] = ADDRESS_CELLS_OUT + 8'(o);
+      read_only[10 + o] = ADDRESS_DROPS + 8'(o);
+    end
+    read_only[14] = ADDRESS_MGMT_DROPS;
+    set_egress(EGRESS_GENEROUS, 16, 1000);
+
+    // Reset values
+    expect_read(ADDRESS_ID, ID_VALUE);
+    expect_read(ADDRESS_CONTROL, CONTROL_RESET);
+    expect_read(ADDRESS_SCRATCH, 32'h0);
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h0);
+    expect_read(ADDRESS_PROTOCOL_ERRORS, 32'h0);
+    for (int k = 0; k < 15; k++)
+      if (k >= 2) expect_read(read_only[k], 32'h0);
+
+    // Status codes
+    foreach (absent[k]) begin
+      expect_access(OPCODE_READ, absent[k], 32'h0, STATUS_NO_REGISTER, 32'h0);
+      expect_access(OPCODE_WRITE, absent[k], $urandom, STATUS_NO_REGISTER, 32'h0);
+    end
+    foreach (unknown[k])
+      expect_access(unknown[k], 8'($urandom_range(int'(ADDRESS_PROTOCOL_ERRORS), 0)), $urandom, STATUS_UNKNOWN_OPCODE, 32'h0);
+    foreach (read_only[k])
+      expect_access(OPCODE_WRITE, read_only[k], 32'hFFFF_FFFF, STATUS_READ_ONLY, 32'h0);
+    expect_read(ADDRESS_ID, ID_VALUE);
+    latency_probes();
+
+    // Writable registers
+    foreach (patterns[k]) begin
+      expect_access(OPCODE_WRITE, ADDRESS_SCRATCH, patterns[k], STATUS_DONE, patterns[k]);
+      expect_read(ADDRESS_SCRATCH, patterns[k]);
+      expect_access(OPCODE_WRITE, ADDRESS_CONTROL, patterns[k], STATUS_DONE, patterns[k] & 32'hF);
+      expect_read(ADDRESS_CONTROL, patterns[k] & 32'hF);
+    end
+    expect_access(OPCODE_WRITE, ADDRESS_CONTROL, 32'hFFFF_FFF0, STATUS_DONE, 32'h0);
+    expect_access(OPCODE_WRITE, ADDRESS_CONTROL, 32'h0000_000F, STATUS_DONE, 32'hF);
+    expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'hFFFF_FFFF, STATUS_DONE, 32'h0);
+    stray_request[9] = 1;
+    wait_cycles(20);
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_STRAY_BEAT);
+    expect_read(ADDRESS_PROTOCOL_ERRORS, 32'h1);
+    expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h0, STATUS_DONE, 32'h1 << FLAG_STRAY_BEAT);
+    expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_STRAY_BEAT, STATUS_DONE, 32'h0);
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h0);
+
+    // Counters in traffic, with dropped cells and a dropped command
+    clear_totals();
+    uniform_load(1, 3, 300);
+    for (int n = 0; n < 12; n++) begin
+      frame_error[$urandom_range(INPUTS - 1, 0)] = $urandom_range(FRAMING_KINDS, 1);
+      if (n == 5) void'(mgmt_send(OPCODE_WRITE, ADDRESS_SCRATCH, 32'hDEAD_BEEF, FRAMING_NO_EOP));
+      read_register(ADDRESS_CELLS_IN + 8'(n % OUTPUTS), value);
+      read_register(ADDRESS_DROPS + 8'(n % OUTPUTS), value);
+      wait_cycles(100);
+    end
+    stop_requests();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < INPUTS; i++) frame_error[i] = FRAMING_GOOD;
+    drain();
+    check_counters();
+    expect_read(ADDRESS_SCRATCH, patterns[4]);
+    read_all_registers();
+    expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_FRAMING, STATUS_DONE, 32'h0);
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h0);
+  endtask
+
+  // Each protocol error on its own, counted and flagged, then cleared
+  task automatic test_errors();
+    int errors_expected;
+    logic [7:0] tag_held [3];
+    logic [7:0] status;
+    logic [31:0] value;
+    set_egress(EGRESS_GENEROUS, 16, 1000);
+    errors_expected = 0;
+
+    // Request overflow at OUTSTANDING, on a disabled output so that no grant can intervene
+    write_register(ADDRESS_CONTROL, 32'h7);
+    request_rate[5] = 1000;
+    target[5][3] = OUTSTANDING;
+    budget[5][3] = OUTSTANDING;
+    wait_cycles(30);
+    force_request[5] = 3;
+    wait_cycles(30);
+    errors_expected++;
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_REQUEST_OVERFLOW);
+    expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
+    expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_REQUEST_OVERFLOW, STATUS_DONE, 32'h0);
+    write_register(ADDRESS_CONTROL, 32'hF);
+    wait_cycles(100);
+    assert (grant_count[5][3] == OUTSTANDING)
+    else bench_error($sformatf("input 5 got %0d grants for %0d accepted requests", grant_count[5][3], OUTSTANDING));
+
+    // Stray beats, the second while the flag is still set
+    stray_request[7] = 1;
+    wait_cycles(30);
+    stray_request[7] = 1;
+    wait_cycles(30);
+    errors_expected += 2;
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_STRAY_BEAT);
+    expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
+    expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_STRAY_BEAT, STATUS_DONE, 32'h0);
+
+    // Egress credit overflow on an idle output
+    wait_cycles(100);
+    egress_mode[3] = EGRESS_BUDGET;
+    egress_budget[3] = EGRESS_CREDITS_MAX - reference.held_credits(3) + 1;
+    wait_cycles(EGRESS_CREDITS_MAX + 30);
+    assert (reference.held_credits(3) == EGRESS_CREDITS_MAX)
+    else bench_error($sformatf("output 3 holds %0d credits", reference.held_credits(3)));
+    egress_outstanding[3] = EGRESS_CREDITS_MAX;
+    egress_mode[3] = EGRESS_GENEROUS;
+    errors_expected++;
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_EGRESS_CREDIT_OVERFLOW);
+    expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
+    expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_EGRESS_CREDIT_OVERFLOW, STATUS_DONE, 32'h0);
+
+    // Framing faults of each kind on data cells, between good cells
+    clear_totals();
+    request_rate[9] = 1000;
+    for (int kind = 1; kind <= FRAMING_KINDS; kind++) begin
+      int o;
+      o = kind % OUTPUTS;
+      frame_error[9] = kind;
+      target[9][o] = 1;
+      budget[9][o] = 1;
+      wait_cycles(40);
+      target[9][(o + 1) % OUTPUTS] = 1;
+      budget[9][(o + 1) % OUTPUTS] = 1;
+      wait_cycles(40);
+      errors_expected++;
+    end
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_FRAMING);
+    expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
+    for (int o = 0; o < OUTPUTS; o++) expect_read(ADDRESS_DROPS + 8'(o), 32'(bad_cells[o]));
+    expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_FRAMING, STATUS_DONE, 32'h0);
+
+    // Framing faults on management commands
+    foreach (tag_held[k]) tag_held[k] = 8'h0;
+    for (int kind = 1; kind <= FRAMING_KINDS; kind++) begin
+      void'(mgmt_send(OPCODE_WRITE, ADDRESS_SCRATCH, 32'hDEAD_0000 + 32'(kind), kind));
+      wait_cycles(40);
+      errors_expected++;
+    end
+    expect_read(ADDRESS_SCRATCH, 32'h0);
+    expect_read(ADDRESS_MGMT_DROPS, 32'(FRAMING_KINDS));
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_FRAMING);
+    expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
+    expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_FRAMING, STATUS_DONE, 32'h0);
+
+    // Second management request while one waits: output 0 full, its credits withheld,
+    // one reply in the reply slot and the next command held by the management unit
+    egress_mode[0] = EGRESS_WITHHOLD;
+    /*verilator unroll_disable*/
+    for (int i = 10; i < INPUTS; i++) begin
+      request_rate[i] = 1000;
+      target[i][0] = 1;
+      budget[i][0] = 1;
+    end
+    wait_cycles(600);
+    assert (reference.held_cells(0) == capacity(0) && reference.held_credits(0) == 0)
+    else bench_error($sformatf("output 0 holds %0d cells and %0d credits, expected full", reference.held_cells(0), reference.held_credits(0)));
+    tag_held[0] = mgmt_send(OPCODE_READ, ADDRESS_CELLS_IN, 32'h0, FRAMING_GOOD);
+    wait_cycles(60);
+    tag_held[1] = mgmt_send(OPCODE_READ, ADDRESS_CELLS_OUT, 32'h0, FRAMING_GOOD);
+    wait_cycles(60);
+    tag_held[2] = mgmt_send(OPCODE_READ, ADDRESS_PROTOCOL_ERRORS, 32'h0, FRAMING_GOOD);
+    wait_cycles(60);
+    assert (mgmt_requested && !reply_seen[tag_held[0]])
+    else bench_error("management unit takes a third command while output 0 is full");
+    mgmt_extra = 1;
+    wait_cycles(30);
+    errors_expected++;
+    egress_mode[0] = EGRESS_GENEROUS;
+    foreach (tag_held[k]) mgmt_wait(tag_held[k], status, value);
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_MGMT_REQUEST);
+    expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
+    expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1F, STATUS_DONE, 32'h0);
+    drain();
+    check_counters();
+    read_all_registers();
+  endtask
+
+  // Output disable and enable in traffic, output 0 included, and the buffers whole afterwards
+  task automatic test_disable();
+    int earlier;
+    logic [7:0] tag_disable;
+    logic [7:0] tag_enable;
+    logic [7:0] status;
+    logic [31:0] value;
+    int held [OUTPUTS];
+    uniform_load(1, 3, 400);
+    set_egress(EGRESS_RANDOM, 12, 600);
+    wait_cycles(300);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      write_register(ADDRESS_CONTROL, 32'hF & ~(32'h1 << o));
+      earlier = output_grants[o];
+      wait_cycles(300);
+      assert (output_grants[o] == earlier)
+      else bench_error($sformatf("output %0d granted %0d cells while disabled", o, output_grants[o] - earlier));
+      write_register(ADDRESS_CONTROL, 32'hF);
+      wait_cycles(300);
+      assert (output_grants[o] > earlier)
+      else bench_error($sformatf("output %0d gives no grants after it is enabled again", o));
+    end
+    write_register(ADDRESS_CONTROL, 32'h5);
+    wait_cycles(200);
+    write_register(ADDRESS_CONTROL, 32'h0);
+    wait_cycles(200);
+    write_register(ADDRESS_CONTROL, 32'hF);
+    wait_cycles(300);
+
+    // Output 0 full with credits withheld, then a counter read that completes once credits return
+    egress_mode[0] = EGRESS_WITHHOLD;
+    wait_cycles(600);
+    tag_disable = mgmt_send(OPCODE_READ, ADDRESS_CELLS_OUT, 32'h0, FRAMING_GOOD);
+    wait_cycles(200);
+    assert (!reply_seen[tag_disable])
+    else bench_error("reply leaves output 0 without an egress credit");
+    egress_mode[0] = EGRESS_RANDOM;
+    mgmt_wait(tag_disable, status, value);
+
+    // Output 0 disabled while full, and enabled again by a command held behind the reply
+    egress_mode[0] = EGRESS_WITHHOLD;
+    wait_cycles(600);
+    tag_disable = mgmt_send(OPCODE_WRITE, ADDRESS_CONTROL, 32'hE, FRAMING_GOOD);
+    wait_cycles(100);
+    tag_enable = mgmt_send(OPCODE_WRITE, ADDRESS_CONTROL, 32'hF, FRAMING_GOOD);
+    wait_cycles(200);
+    egress_mode[0] = EGRESS_RANDOM;
+    mgmt_wait(tag_disable, status, value);
+    mgmt_wait(tag_enable, status, value);
+    assert (status == STATUS_DONE && value == 32'hF)
+    else bench_error("output 0 not enabled again");
+    wait_cycles(300);
+
+    // Every slot free again: fill each output with credits withheld
+    drain();
+    set_egress(EGRESS_WITHHOLD, 0, 0);
+    wait_cycles(20);
+    for (int o = 0; o < OUTPUTS; o++) held[o] = reference.held_credits(o);
+    clear_totals();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < INPUTS; i++) begin
+      request_rate[i] = 1000;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        target[i][o] = 1;
+        budget[i][o] = 1;
+      end
+    end
+    wait_cycles(1200);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      assert (output_grants[o] == capacity(o) + held[o])
+      else bench_error($sformatf("output %0d takes %0d cells with %0d credits, expected %0d",
+                                 o, output_grants[o], held[o], capacity(o) + held[o]));
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // Minimum-length resets in mid-traffic, with late neighbours and an access in the first cycle
+  task automatic test_reset();
+    logic [31:0] value;
+    // The latest stale transfer leaves a neighbour that registers ready, takes
+    // NEIGHBOUR_RESPONSE cycles to act and registers its outputs.
+    neighbour_delay = NEIGHBOUR_RESPONSE + 3;
+    for (int n = 0; n < 5; n++) begin
+      int o_watch;
+      uniform_load(1, 4, 500);
+      set_egress(EGRESS_RANDOM, 12, 700);
+      write_register(ADDRESS_CONTROL, 32'hB);
+      stray_request[11] = 1;
+      wait_cycles($urandom_range(300, 100));
+      void'(mgmt_send(OPCODE_READ, ADDRESS_CELLS_IN + 8'(n % OUTPUTS), 32'h0, FRAMING_GOOD));
+      void'(mgmt_send(OPCODE_WRITE, ADDRESS_SCRATCH, $urandom, FRAMING_GOOD));
+
+      // Reset point
+      o_watch = n % OUTPUTS;
+      case (n)
+        1: begin
+          @(negedge clk);
+          while (!(egr_valid[o_watch] && !egr_sop[o_watch] && !egr_eop[o_watch])) @(negedge clk);
+        end
+        2: begin
+          @(negedge clk);
+          while (!gnt_mgmt) @(negedge clk);
+          repeat (GRANT_LAG + 1) @(negedge clk);
+        end
+        3: begin
+          @(negedge clk);
+          while (ing_credit == '0) @(negedge clk);
+        end
+        default: begin
+          wait_cycles($urandom_range(200, 0));
+          @(negedge clk);
+        end
+      endcase
+      stale_request_input = 3;
+      stale_credit = 1;
+      rst_n = 1'b0;
+      repeat (RESET_CYCLES) @(negedge clk);
+      rst_n = 1'b1;
+
+      // Exactly four cells per output with four credits, all from the first cycle of ready
+      clear_totals();
+      clear_counts();
+      stray_request[11] = 0;
+      mgmt_queue.delete();
+      stop_requests();
+      for (int o = 0; o < OUTPUTS; o++) begin
+        egress_mode[o] = EGRESS_BUDGET;
+        egress_budget[o] = 4;
+        request_rate[20 + o] = 1000;
+        target[20 + o][o] = 4;
+        budget[20 + o][o] = 4;
+      end
+      wait_ready();
+      stale_request_input = -1;
+      stale_credit = 0;
+      wait_cycles(150);
+      for (int o = 0; o < OUTPUTS; o++) begin
+        assert (cells_out[o] == 4)
+        else bench_error($sformatf("output %0d sent %0d cells after reset, expected 4", o, cells_out[o]));
+        request_rate[24 + o] = 1000;
+        target[24 + o][o] = 1;
+        budget[24 + o][o] = 1;
+      end
+      wait_cycles(100);
+      for (int o = 0; o < OUTPUTS; o++) begin
+        assert (cells_out[o] == 4)
+        else bench_error($sformatf("output %0d sent a fifth cell with four credits after reset", o));
+      end
+      set_egress(EGRESS_GENEROUS, 8, 1000);
+      wait_cycles(50);
+      expect_read(ADDRESS_CONTROL, CONTROL_RESET);
+      expect_read(ADDRESS_SCRATCH, 32'h0);
+      expect_read(ADDRESS_ERROR_FLAGS, 32'h0);
+      expect_read(ADDRESS_PROTOCOL_ERRORS, 32'h0);
+      for (int o = 0; o < OUTPUTS; o++) begin
+        expect_read(ADDRESS_CELLS_IN + 8'(o), 32'h5);
+        expect_read(ADDRESS_CELLS_OUT + 8'(o), 32'h5);
+      end
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // Directed arbitration patterns, each with its longest wait
+  function automatic int longest_of(int i, int o);
+    return reference.longest_wait[i][o];
+  endfunction
+
+  task automatic fairness_pattern(string name, int inputs [4], int outputs [4], int count);
+    int longest;
+    int fewest;
+    wait_cycles(2000);
+    stop_requests();
+    drain();
+    longest = 0;
+    fewest = 1 << 30;
+    for (int k = 0; k < count; k++) begin
+      if (longest_of(inputs[k], outputs[k]) > longest) longest = longest_of(inputs[k], outputs[k]);
+      if (grant_count[inputs[k]][outputs[k]] < fewest) fewest = grant_count[inputs[k]][outputs[k]];
+    end
+    $display("bench: %s pattern, longest wait %0d cycles, fewest grants %0d", name, longest, fewest);
+    assert (longest <= FAIRNESS_BOUND && fewest >= 20)
+    else bench_error($sformatf("%s pattern starves a requester", name));
+  endtask
+
+  task automatic test_fairness();
+    int inputs [4];
+    int outputs [4];
+    set_egress(EGRESS_GENEROUS, 16, 1000);
+
+    // Output 0 from inputs 1 and 2, output 1 from input 1
+    reference.clear_longest_wait();
+    clear_totals();
+    request_rate[1] = 1000;
+    request_rate[2] = 1000;
+    target[1][0] = OUTSTANDING;
+    target[2][0] = OUTSTANDING;
+    target[1][1] = OUTSTANDING;
+    inputs = '{1, 2, 1, 0};
+    outputs = '{0, 0, 1, 0};
+    fairness_pattern("busy input", inputs, outputs, 3);
+
+    // Input 3 for outputs 0, 1 and 2, input 4 for output 0
+    reference.clear_longest_wait();
+    clear_totals();
+    request_rate[3] = 1000;
+    request_rate[4] = 1000;
+    for (int o = 0; o < 3; o++) target[3][o] = OUTSTANDING;
+    target[4][0] = OUTSTANDING;
+    inputs = '{3, 3, 3, 4};
+    outputs = '{0, 1, 2, 0};
+    fairness_pattern("alternating claims", inputs, outputs, 4);
+
+    // Output 2 full with credits trickling, input 10 shared with output 3
+    reference.clear_longest_wait();
+    clear_totals();
+    egress_mode[2] = EGRESS_RANDOM;
+    egress_rate[2] = 5;
+    egress_target[2] = 1;
+    for (int i = 10; i <= 30; i++) request_rate[i] = 1000;
+    for (int i = 10; i <= 20; i++) target[i][2] = OUTSTANDING;
+    for (int i = 21; i <= 30; i++) target[i][3] = 4;
+    target[10][3] = OUTSTANDING;
+    target[10][1] = 2;
+    inputs = '{10, 10, 21, 0};
+    outputs = '{3, 1, 3, 0};
+    fairness_pattern("full output", inputs, outputs, 3);
+    check_counters();
+  endtask
