@@ -101,8 +101,10 @@ module marsala_xbar #(
     .clk_out        (core_clk)
   );
 
+  // The synchronizer stays on the functional clock, since scan shift
+  // bypasses it.
   xbar_reset_sync u_reset_sync (
-    .clk       (core_clk),
+    .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .reset     (reset)
