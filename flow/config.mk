@@ -1,0 +1,80 @@
+# Layout settings for marsala_xbar on ASAP7
+
+export LAYOUT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export DESIGN_NAME = marsala_xbar
+export DESIGN_NICKNAME = marsala_xbar
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(LAYOUT_DIR)/../build/synth/marsala_xbar.v
+export SDC_FILE ?= $(LAYOUT_DIR)/../constraints/func.sdc
+export FLOW_SDC_FILE := $(SDC_FILE)
+
+# Libraries and corners
+# LVT first, so flops, clock buffers and repair take LVT. The slow corner is
+# the one of synthesis, and repair works at both.
+export ASAP7_USE_VT ?= LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS += $(SRAM_LEF)
+export ADDITIONAL_LIBS += $(SRAM_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin, and the kit's narrow cells crowd pin access.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/parasitics.tcl
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 46
+export FLOORPLAN_ASPECT = 5
+export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(LAYOUT_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+export SRAM_MASTER = fakeregfile_64x64
+export SRAM_UNIT_PATTERN = output[^.]*?([0-9]+)
+export MACRO_PLACE_HALO = 1 1
+export SRAM_CHANNEL = 12
+export SRAM_CLOCK_PINS = rclk wclk
+export SRAM_CLOCK_BUFFERS = $(foreach size,4 6f 8 12f,BUFx$(size)_ASAP7_75t_$(PRIMARY_VT_TAG))
+export TAPCELL_TCL = $(LAYOUT_DIR)/tapcell.tcl
+export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_DIR)/pdn_post.tcl
+
+# Scan
+export SCAN_CHAINS = 32
+export SCAN_CHAIN_LIMIT = 600
+export SCAN_EXCLUDE = *reset_sync*
+export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.60
+# Port registers sit at their pins and drive or take the pins directly.
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place_post.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(LAYOUT_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Runs
+export OR_SEED ?= 1
+export NUM_CORES ?= 8
+export SKIP_REPORT_METRICS = 1

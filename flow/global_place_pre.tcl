@@ -1,0 +1,1 @@
+source $::env(LAYOUT_DIR)/padding.tcl

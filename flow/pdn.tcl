@@ -1,0 +1,59 @@
+# Power grid: M1 and M2 rails, M5 straps, and an M8 and M9 mesh with the block pins on M9
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The stacks from M5 to M8 cross M6 and M7 in one cut, midway between two
+# reserved tracks, so they leave every reserved track empty. Strap pitches and
+# spacings are whole multiples of four tracks for that.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set core [$block getCoreArea]
+proc free_track_phase { layer_name axis } {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  set positions [expr { $axis == "x" ? [$grid getGridX] : [$grid getGridY] }]
+  set first [ord::dbu_to_microns [lindex $positions 0]]
+  set pitch [expr { [ord::dbu_to_microns [lindex $positions 1]] - $first }]
+  return [list [expr { $first + 2 * $pitch }] [expr { 4 * $pitch }]]
+}
+lassign [free_track_phase M7 x] m7_free m7_period
+lassign [free_track_phase M6 y] m6_free m6_period
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+# M5 straps, a pair every 21 periods of M7. Offsets give the first strap's centre.
+set m5_width 0.12
+set m5_pitch [expr { 21 * $m7_period }]
+set m5_center [expr { $m7_free + ceil(($core_left + 1.0 - $m7_free) / $m7_period) * $m7_period }]
+set m5_offset [expr { $m5_center - $core_left }]
+set m5_spacing [expr { $m7_period - $m5_width }]
+
+# M8 straps, a pair every 24 periods of M6
+set m8_width 1.6
+set m8_pitch [expr { 24 * $m6_period }]
+set m8_center [expr { $m6_free + ceil(($core_bottom + 1.0 - $m6_free) / $m6_period) * $m6_period }]
+set m8_offset [expr { $m8_center - $core_bottom }]
+set m8_spacing [expr { 11 * $m6_period - $m8_width }]
+
+set m9_width 1.6
+set m9_pitch [expr { 2 * $m5_pitch }]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset $m5_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 2.0 -pitch $m9_pitch \
+  -offset [expr { $m9_pitch / 4 }]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -max_columns 1
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAMs: the M5 straps that cross each one join its M4 supply pins.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
+  -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
