@@ -13,6 +13,7 @@ all: final views
 -include mk/synth.mk
 -include mk/flow.mk
 -include mk/checks.mk
+-include mk/simchecks.mk
 
 clean:
 	rm -rf $(BUILD)/*
