@@ -43,7 +43,6 @@ module marsala_xbar #(
 
   logic core_clk;
   logic reset;
-  logic reset_q;
 
   // Ready
   logic [3:0] ready_count;
@@ -110,20 +109,16 @@ module marsala_xbar #(
     .reset     (reset)
   );
 
-  always_ff @(posedge core_clk) begin
-    reset_q <= reset;
-  end
-
   // Ready
-  // The ready registers fall with the units' first reset edge. After the
-  // last reset edge the count runs for READY_DELAY cycles more, so that a
-  // reset of the shortest length keeps ready low for ten cycles. The
-  // internal copies hold the same value as the pins, so a transfer is taken
-  // exactly while its ready is high on the pins.
+  // The ready registers take the synchronized reset directly, so they fall
+  // one edge before the units' own reset copies act. The count starts as the
+  // units leave reset and rises ready READY_DELAY cycles later. The internal
+  // copies hold the same value as the pins, so a transfer is taken exactly
+  // while its ready is high on the pins.
   assign ready_next = ingress_ready | (ready_count == 4'(READY_DELAY));
 
   always_ff @(posedge core_clk) begin
-    if (reset_q) begin
+    if (reset) begin
       ready_count <= 4'd0;
       ing_ready <= 1'b0;
       egr_ready <= 1'b0;
