@@ -203,6 +203,7 @@
   // Each protocol error on its own, counted and flagged, then cleared
   task automatic test_errors();
     int errors_expected;
+    int sent_earlier;
     logic [7:0] tag_held [3];
     logic [7:0] status;
     logic [31:0] value;
@@ -244,11 +245,26 @@
     assert (reference.held_credits(3) == EGRESS_CREDITS_MAX)
     else bench_error($sformatf("output 3 holds %0d credits", reference.held_credits(3)));
     egress_outstanding[3] = EGRESS_CREDITS_MAX;
-    egress_mode[3] = EGRESS_GENEROUS;
+    egress_mode[3] = EGRESS_WITHHOLD;
     errors_expected++;
     expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_EGRESS_CREDIT_OVERFLOW);
     expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
     expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_EGRESS_CREDIT_OVERFLOW, STATUS_DONE, 32'h0);
+
+    // The credits held are all usable, and no more
+    sent_earlier = cells_out[3];
+    /*verilator unroll_disable*/
+    for (int i = 0; i < INPUTS; i++) begin
+      request_rate[i] = 1000;
+      target[i][3] = 1;
+      budget[i][3] = 1;
+    end
+    wait_cycles(700);
+    assert (cells_out[3] - sent_earlier == EGRESS_CREDITS_MAX)
+    else bench_error($sformatf("output 3 sent %0d cells on %0d credits", cells_out[3] - sent_earlier, EGRESS_CREDITS_MAX));
+    egress_outstanding[3] = 0;
+    egress_mode[3] = EGRESS_GENEROUS;
+    wait_cycles(50);
 
     // Framing faults of each kind on data cells, between good cells
     clear_totals();

@@ -36,12 +36,12 @@ module xbar_reference
   localparam int READY_FALL_LIMIT = 3;
   localparam int READY_RISE_SLACK = 4;
   localparam int READY_LOW_MIN = 10;
-  localparam int EVENT_DELAY = 6;
+  localparam int EVENT_DELAY = 8;
   localparam int SNAPSHOT_MARGIN = 8;
   localparam int SNAPSHOT_DEPTH = 32;
   localparam int CREDIT_GUARD = 6;
   localparam int STORED_AGE = 16;
-  localparam int CREDIT_AGE = 6;
+  localparam int CREDIT_AGE = 8;
   localparam int CELL_POOL = 1024;
   localparam int ERROR_LIMIT = 20;
 
