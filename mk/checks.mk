@@ -44,8 +44,8 @@ check-vt-share-placed:
 	$(call run_layout_check,vt_share,--def $(CHECK_CTS_DEF),vt_share_placed)
 
 check-clock-tree-placed:
-	$(call run_layout_check,clock_tree,--def $(CHECK_CTS_DEF) --table-dir $(CHECKS_DIR)/clock_tree_placed,\
-	  clock_tree_placed)
+	$(call run_layout_check,clock_tree,--def $(CHECK_CTS_DEF) \
+	  --table-dir $(CHECKS_DIR)/clock_tree_placed,clock_tree_placed)
 
 # Every check runs, and the target fails if any of them failed
 checks:
