@@ -25,8 +25,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
-# DFFHQx4 has no scan twin, and the kit's narrow cells crowd pin access.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The kit's narrow cells crowd pin access and stay out, except the HB delay
+# cells, which take a third fewer cells than buffers for hold at the ports.
+# DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp* AOI*xp* INVxp* MAJIxp* NAND*xp* \
+  NOR*xp* O2A1O1*xp* OAI*xp* XNOR*xp* XOR*xp* HAxp* SDF* ICG* DFFHQx4*
 
 export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/parasitics.tcl
 
@@ -62,6 +65,9 @@ export MIN_CLK_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 # Port registers sit at their pins and drive or take the pins directly.
 export DONT_BUFFER_PORTS = 1
+export OUTPUT_UNIT_MEMBERS = *u_output.*
+export SCHED_MEMBERS = u_sched.*
+export NORTH_BAND = 16
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/padding.tcl

@@ -1,1 +1,2 @@
 source $::env(LAYOUT_DIR)/padding.tcl
+source $::env(LAYOUT_DIR)/regions.tcl
