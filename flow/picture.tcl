@@ -15,7 +15,11 @@ foreach layer {M8 M9 V8 V7 Pad V9} {
 lappend layout_view -display_option {Nets/Power false} -display_option {Nets/Ground false}
 lappend layout_view -display_option {Misc/Instances/names false}
 save_image -resolution 0.1 {*}$layout_view $::env(REPORTS_DIR)/$stage.png
-save_image -width 1200 {*}$layout_view $::env(REPORTS_DIR)/${stage}_small.png
 
-save_image -resolution 0.1 -display_option {Layers/* false} \
-  -display_option [list "Heat Maps/Placement Density" true] $::env(REPORTS_DIR)/${stage}_density.png
+set density_view [list -display_option {Layers/* false} \
+  -display_option [list "Heat Maps/Placement Density" true]]
+save_image -resolution 0.1 {*}$density_view $::env(REPORTS_DIR)/${stage}_density.png
+
+# A small picture for the documents, with the macros over the density
+save_image -width 1200 -display_option [list "Heat Maps/Placement Density" true] {*}$layout_view \
+  $::env(REPORTS_DIR)/${stage}_small.png

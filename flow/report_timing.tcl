@@ -3,6 +3,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 set stage $::env(REPORT_STAGE)
+set file $::env(REPORTS_DIR)/${stage}_timing.txt
 read_db $::env(RESULTS_DIR)/$stage.odb
 
 # The constraints carry the 5% OCV and the SRAM's derate.
@@ -11,12 +12,6 @@ read_sdc $::env(FLOW_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
-set report [open $::env(REPORTS_DIR)/${stage}_timing.txt w]
-puts $report "Stage $stage, slow corner, 5% OCV, placement parasitics"
-puts $report [format "WNS %.1f ps, TNS %.1f ps" [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::total_negative_slack_cmd max] }]]
-puts $report [format "Hold WNS %.1f ps" [expr { 1e12 * [sta::worst_slack_cmd min] }]]
-
-# Failing paths grouped by the units at their two ends
 proc unit_of { pin } {
   set name [get_full_name $pin]
   if { [regexp {(u_[A-Za-z_]+)} $name -> unit] } {
@@ -27,15 +22,45 @@ proc unit_of { pin } {
   }
   return top
 }
+
 proc location_of { pin } {
+  set block [ord::get_db_block]
   if { [get_property $pin is_port] } {
-    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
-    return [list [ord::dbu_to_microns [[$bterm getBBox] xMin]] [ord::dbu_to_microns [[$bterm getBBox] yMin]]]
+    set box [[$block findBTerm [get_full_name $pin]] getBBox]
+    return [list [$box xMin] [$box yMin]]
   }
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-  lassign [$inst getLocation] x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  return [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
 }
+
+# Utilisation of the core by cells, taps and macros
+set block [ord::get_db_block]
+set cell_area 0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] }]
+  if { ![$master isBlock] && [$master getType] eq "CORE" } {
+    incr cells
+    if { [string match *_SL [$master getName]] } {
+      incr slvt
+    }
+  }
+}
+set core [$block getCoreArea]
+set um2 [expr { [$block getDbUnitsPerMicron] ** 2 }]
+
+set report [open $file w]
+puts $report "Stage $stage, slow corner, 5% OCV, placement parasitics"
+puts $report [format "WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::total_negative_slack_cmd max] }] \
+  [expr { 1e12 * [sta::worst_slack_cmd min] }]]
+puts $report [format "Core %.1f um2, cells, taps and macros %.1f um2, utilisation %.1f%%" \
+  [expr { double([$core area]) / $um2 }] [expr { double($cell_area) / $um2 }] \
+  [expr { 100.0 * $cell_area / [$core area] }]]
+puts $report [format "Logic cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr { 100.0 * $slvt / $cells }]]
+
+# Failing paths grouped by the units at their two ends
 set groups [dict create]
 set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
 foreach path $paths {
@@ -45,7 +70,7 @@ foreach path $paths {
   set slack [get_property $path slack]
   lassign [location_of $start] x0 y0
   lassign [location_of $end] x1 y1
-  set distance [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  set distance [ord::dbu_to_microns [expr { abs($x1 - $x0) + abs($y1 - $y0) }]]
   if { ![dict exists $groups $key] } {
     dict set groups $key [list 0 $slack 0.0]
   }
@@ -53,36 +78,44 @@ foreach path $paths {
   dict set groups $key [list [incr count] [expr { min($worst, $slack) }] [expr { max($longest, $distance) }]]
 }
 puts $report "\nFailing endpoints by unit (of the worst 5000)"
-puts $report [format "%-40s %8s %10s %12s" path endpoints "worst ps" "longest um"]
+puts $report [format "%-32s %9s %9s %11s" path endpoints "worst ps" "longest um"]
 foreach key [lsort [dict keys $groups]] {
   lassign [dict get $groups $key] count worst longest
-  puts $report [format "%-40s %8d %10.1f %12.1f" $key $count $worst $longest]
-}
-
-# Clock arrival at every register and SRAM clock pin
-if { $::clock_tree_built } {
-  set arrivals {}
-  foreach pin [get_pins -hierarchical *] {
-    if { [get_property $pin is_register_clock] } {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set total 0.0
-  foreach arrival $arrivals {
-    set total [expr { $total + $arrival }]
-  }
-  puts $report [format "\nClock pins %d: insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
-    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
-    [expr { $total / [llength $arrivals] }] [expr { [lindex $arrivals end] - [lindex $arrivals 0] }]]
+  puts $report [format "%-32s %9d %9.1f %11.1f" $key $count $worst $longest]
 }
 close $report
-if { $::clock_tree_built } {
-  report_clock_latency -digits 1 >> $::env(REPORTS_DIR)/${stage}_timing.txt
-  report_clock_skew -digits 1 >> $::env(REPORTS_DIR)/${stage}_timing.txt
-  report_clock_skew -hold -digits 1 >> $::env(REPORTS_DIR)/${stage}_timing.txt
-}
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $file
 
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 \
-  >> $::env(REPORTS_DIR)/${stage}_timing.txt
-report_design_area >> $::env(REPORTS_DIR)/${stage}_timing.txt
+# Clock arrival at every register and SRAM clock pin, at the slow corner
+# without the OCV derates, by unit
+if { $::clock_tree_built } {
+  unset_timing_derate
+  set by_unit [dict create all {}]
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin is_register_clock] } {
+      set arrival [get_property $pin arrival_max_rise]
+      dict lappend by_unit all $arrival
+      dict lappend by_unit [unit_of $pin] $arrival
+    }
+  }
+  set report [open $file a]
+  puts $report "\nClock arrival without derates (ps)"
+  puts $report [format "%-16s %6s %8s %8s %8s %8s" unit pins earliest latest mean spread]
+  dict for {unit arrivals} $by_unit {
+    set arrivals [lsort -real $arrivals]
+    set total 0.0
+    foreach arrival $arrivals {
+      set total [expr { $total + $arrival }]
+    }
+    puts $report [format "%-16s %6d %8.1f %8.1f %8.1f %8.1f" $unit [llength $arrivals] \
+      [lindex $arrivals 0] [lindex $arrivals end] [expr { $total / [llength $arrivals] }] \
+      [expr { [lindex $arrivals end] - [lindex $arrivals 0] }]]
+  }
+  set sram_arrivals {}
+  foreach pin [get_pins -hierarchical */[lindex $::env(SRAM_CLOCK_PINS) 0]] {
+    lappend sram_arrivals [format %.1f [get_property $pin arrival_max_rise]]
+  }
+  puts $report "SRAM clock pins: [lsort -real $sram_arrivals]\n"
+  close $report
+  report_clock_skew -digits 1 >> $file
+}
