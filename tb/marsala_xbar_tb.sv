@@ -490,10 +490,18 @@ module marsala_xbar_tb;
     end
   endfunction
 
+  // Outputs mean nothing until reset has acted and ready has risen
+  bit reset_seen = 0;
+  bit booted = 0;
+
   always @(negedge clk) begin
+    if (!rst_n) reset_seen = 1;
+    if (reset_seen && rst_n && ing_ready && egr_ready) booted = 1;
     ready_reactions();
-    observe_grants(cycle);
-    observe_egress(cycle);
+    if (booted) begin
+      observe_grants(cycle);
+      observe_egress(cycle);
+    end
     drive_requests();
     drive_beats(cycle);
     drive_credits();
