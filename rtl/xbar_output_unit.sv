@@ -2,8 +2,8 @@
 // A grant starts a write window, which takes a slot from the free list and
 // writes the four beats from the chain halves (or a management reply) into it.
 // A good cell joins the cell order and leaves when the egress holds a credit,
-// and its slot is freed after the last read. Only the egress credit counter
-// runs on the free clock, the rest on the output's gated clock.
+// and its slot is freed after the last read. The egress credit counter and
+// the schedule notice run on the free clock, the rest on the gated clock.
 module xbar_output_unit #(
   parameter int INDEX = 0
 ) (
@@ -57,8 +57,10 @@ module xbar_output_unit #(
   logic        credit_available;
 
   // Write schedule
-  logic [2:0]  schedule_phase;
-  logic [2:0]  schedule_phase_reply;
+  logic        schedule_notice;
+  logic        schedule_notice_reply;
+  logic [1:0]  schedule_phase;
+  logic [1:0]  schedule_phase_reply;
   logic        capture_active;
   logic [1:0]  capture_beat;
   logic        capture_reply;
@@ -123,11 +125,12 @@ module xbar_output_unit #(
   end
 
   // Clock gate
-  // The enable is forced during reset, rises with the grant's schedule one
-  // cycle ahead of the window, and holds until the egress registers have
-  // cleared after the last beat.
+  // The enable is forced during reset, rises with the grant's schedule well
+  // ahead of the window, and holds until the egress registers have cleared
+  // after the last beat. Every term comes from a register of this unit,
+  // because the gate sees its clock earlier than the registers do.
   assign clock_enable = reset_q
-                      | schedule_valid
+                      | schedule_notice
                       | (|schedule_phase)
                       | capture_active
                       | write_valid
@@ -164,24 +167,35 @@ module xbar_output_unit #(
     end
   end
 
+  // Write schedule notice on the free clock
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      schedule_notice <= 1'b0;
+      schedule_notice_reply <= 1'b0;
+    end else begin
+      schedule_notice <= schedule_valid;
+      schedule_notice_reply <= REPLY_PATH & schedule_reply;
+    end
+  end
+
   // Write schedule
   // The slot is taken from the free list one cycle before the first beat
   // reaches the write register.
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
-      schedule_phase <= 3'd0;
-      schedule_phase_reply <= 3'd0;
+      schedule_phase <= 2'd0;
+      schedule_phase_reply <= 2'd0;
       capture_active <= 1'b0;
       capture_beat <= 2'd0;
       capture_reply <= 1'b0;
       capture_slot <= 5'd0;
     end else begin
-      schedule_phase <= {schedule_phase[1:0], schedule_valid};
-      schedule_phase_reply <= {schedule_phase_reply[1:0], REPLY_PATH & schedule_reply};
-      if (schedule_phase[2]) begin
+      schedule_phase <= {schedule_phase[0], schedule_notice};
+      schedule_phase_reply <= {schedule_phase_reply[0], schedule_notice_reply};
+      if (schedule_phase[1]) begin
         capture_active <= 1'b1;
         capture_beat <= 2'd0;
-        capture_reply <= schedule_phase_reply[2];
+        capture_reply <= schedule_phase_reply[1];
         capture_slot <= free_index;
       end else if (capture_active) begin
         capture_active <= (capture_beat != 2'd3);
@@ -262,7 +276,7 @@ module xbar_output_unit #(
     end
   end
 
-  assign slots_taken = schedule_phase[2] ? free_lowest : 32'd0;
+  assign slots_taken = schedule_phase[1] ? free_lowest : 32'd0;
   assign slots_dropped = cell_drop ? (32'd1 << write_slot) : 32'd0;
   assign slots_read = read_done ? (32'd1 << read_slot) : 32'd0;
 
