@@ -67,6 +67,7 @@ export PLACE_DENSITY = 0.60
 export DONT_BUFFER_PORTS = 1
 export OUTPUT_UNIT_MEMBERS = *u_output.*
 export SCHED_MEMBERS = u_sched.*
+export SLICE_MEMBERS = *u_slice.*
 export NORTH_BAND = 16
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl

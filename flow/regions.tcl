@@ -1,5 +1,6 @@
-# Placement regions: each output unit around its SRAM pair, and the scheduling
-# unit between the pairs of outputs 1 and 2, reaching into the middle band.
+# Placement regions: the slices in the north band, each output unit around its
+# SRAM pair, and the scheduling unit between the pairs of outputs 1 and 2,
+# reaching into the middle band.
 # The regions are inclusive, so that repair buffers may sit in them too.
 source $::env(LAYOUT_DIR)/cells.tcl
 
@@ -80,6 +81,8 @@ dict for {inst unit} $unit_of {
     dict lappend members "output_$index" $inst
   } elseif { [string match $::env(SCHED_MEMBERS) "$unit."] } {
     dict lappend members scheduling $inst
+  } elseif { [string match $::env(SLICE_MEMBERS) "$unit."] } {
+    dict lappend members slices $inst
   }
 }
 
@@ -127,3 +130,7 @@ set height [expr { $area / $::env(PLACE_DENSITY) / ($x1 - $x0) }]
 set height [expr { min($height, [$core dy] - $::env(NORTH_BAND) * $um) }]
 add_region $block scheduling [list $x0 [$core yMin] $x1 [expr { round([$core yMin] + $height) }]] \
   [dict get $members scheduling]
+
+# Slices under their pins
+add_region $block slices [list [$core xMin] [expr { [$core yMax] - round($::env(NORTH_BAND) * $um) }] \
+  [$core xMax] [$core yMax]] [dict get $members slices]
