@@ -59,6 +59,32 @@ after the tree its paths still missed by 133 ps. The region's size is
 derived from the unit's cells, so the real unit (about 1,350 um2) will get a
 region of about 47 um, and this must be judged again on it.
 
-The picture (``place_regions.png``) shows the placement density of layout-4
-with the regions: the scheduling unit's region is the dense block at the
-centre.
+Slices in the north band (layout-5)
+-----------------------------------
+
+In layout-4 a sixth of the beat registers (655 of 4,096) and about half of
+the request, grant and window registers sat 20 to 45 um below their pins,
+drawn towards the mux chains and the scheduling unit. Layout-5 adds a region
+over the 16 um north band for the slices (7,532 cells, 46% of the band).
+
+=================================  ============  ============
+placed, slow corner                layout-4      layout-5
+=================================  ============  ============
+WNS                                -456.0 ps     -446.5 ps
+TNS                                -337.5 ns     -276.5 ns
+worst slice to output path         -5.5 ps       -74.1 ps
+slice to output endpoints          1             25
+=================================  ============  ============
+
+The port registers are now at their pins, as the input budgets assume, and
+the chains carry the full distance from the north edge to the write
+registers (up to 296 um). After the tree and repair the worst chain path
+misses by 91.3 ps: the select register's fanout of 30, then an AND-OR stage
+in each of six mux groups, 10 gates in all, and the output unit's gated
+clock arriving 33 ps before the slice's. This is the case in the plan for a
+register at the centre of each chain.
+
+The picture (``place_regions.png``) shows the placement density of layout-5
+with the regions: the slices' band along the north edge, the output units
+around their SRAMs, and the scheduling unit's region as the dense block at
+the centre.

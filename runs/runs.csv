@@ -5,3 +5,5 @@ layout-2,cts,1.9,0.0,-53.1,,,10965.0,place_ports_hold.rst
 layout-3,cts,,,,,,,place_ports_hold.rst
 layout-4,place,-456.0,-337536.3,,,,9547.7,place_regions.rst
 layout-4,cts,-133.0,-93761.4,22.7,,,10491.3,cts_trial.rst
+layout-5,place,-446.5,-276512.2,,,,9785.7,place_regions.rst
+layout-5,cts,-173.4,-105354.6,28.5,,,10811.4,cts_trial.rst
