@@ -8,7 +8,7 @@ FLOW_CORES ?= 8
 FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/base
-FLOW_NETLIST ?= $(abspath $(BUILD))/synth/$(TOP).v
+FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD)/synth/$(TOP).v)
 FLOW_SDC ?= $(abspath constraints/func.sdc)
 
 # The netlist comes from synthesis, so the flow's own synthesis outputs are
@@ -18,7 +18,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(FLOW_CORES) \
-	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(FLOW_SDC) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(FLOW_RESULTS)/1_2_yosys.sdc
