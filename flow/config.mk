@@ -59,6 +59,7 @@ export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets above the leaf buffers, M6 and M7 only
 export MIN_CLK_ROUTING_LAYER = M6
 
 # Placement
