@@ -67,6 +67,7 @@ module fourstate_tb;
   int cells_out;
   int replies_out;
   int credit_pulses;
+  int unknown_data_beats;
 
   function automatic void report_unknown(string name, int index, string value);
     if (unknown_count == 0) begin
@@ -121,6 +122,9 @@ module fourstate_tb;
       window_mgmt[0] = 1'b1;
     end
     for (int o = 0; o < OUTPUTS; o++) begin
+      if (egr_valid[o] === 1'b1 && $isunknown(egr_data[64*o +: 64])) begin
+        unknown_data_beats++;
+      end
       if (egr_valid[o] === 1'b1 && egr_sop[o] === 1'b1) begin
         credits_held[o]--;
         if (o == 0 && egr_mgmt === 1'b1) begin
@@ -259,8 +263,8 @@ module fourstate_tb;
       @(negedge clk);
     end
 
-    $display("FIGURE cycles %0d grants %0d mgmt_grants %0d cells_out %0d replies_out %0d credits %0d",
-             total_cycles, grants, mgmt_grants, cells_out, replies_out, credit_pulses);
+    $display("FIGURE cycles %0d grants %0d mgmt_grants %0d cells_out %0d replies_out %0d credits %0d unknown_data_beats %0d",
+             total_cycles, grants, mgmt_grants, cells_out, replies_out, credit_pulses, unknown_data_beats);
     if (unknown_count != 0) begin
       $display("FOURSTATE FAIL: %0d unknown control output values, the first %0d cycles after reset",
                unknown_count, first_unknown_cycle - reset_end);

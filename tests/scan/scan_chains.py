@@ -7,8 +7,8 @@ import re
 import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
-FOLLOWED = re.compile(r"^(BUF|HB\d|INV)")
-INVERTING = re.compile(r"^INV")
+FOLLOWED = re.compile(r"^(BUF|HB\d|INV|CKINV)")
+INVERTING = re.compile(r"^(INV|CKINV)")
 
 
 def plain(name):
