@@ -75,8 +75,10 @@ port               dir    width  edge   function
 ``egr_ready``      out    1      south  the slice accepts egress credits
 =================  =====  =====  =====  ===========================================================
 
-Every output is driven from a flip-flop, and every input except the clocks,
-``rst_n``, ``scan_en`` and ``test_mode`` goes straight to a flip-flop.
+Every output is driven from a flip-flop. Every input except the clocks,
+``rst_n``, ``scan_en`` and ``test_mode`` is captured by a flip-flop in the
+cycle it arrives, behind at most the ready qualification and, for beats, the
+framing check.
 ``scan_out`` carries the last flip-flop of each scan chain and has no meaning
 in functional mode. In functional mode ``test_mode`` and
 ``scan_en`` must be 0.
@@ -94,7 +96,7 @@ t            ``req_valid[i]`` is 1 and ``req_port`` names output ``o``
 t+4          ``gnt_valid[i]`` is 1 and ``gnt_port`` names ``o``
 t+6 .. t+9   the ingress drives the cell's four beats on input ``i``
 t+12         ``ing_credit[i]`` pulses
-t+14 ..      the cell leaves on output ``o``, if the egress holds a credit
+t+15 ..      the cell leaves on output ``o``, if the egress holds a credit
 ===========  ==============================================================
 
 Request link
@@ -211,7 +213,10 @@ Egress link
 The egress gives one credit, a one-cycle pulse on ``egr_credit[o]``, for each
 cell it has room for. The slice starts with no credits after reset. It holds
 up to ``EGRESS_CREDITS_MAX`` credits per output, and spends one for each cell
-it sends. A cell is sent as four beats in consecutive cycles, with
+it sends. A credit that arrives in the cycle in which a cell starts is added
+after that cell's credit is spent, so it is dropped only when the count would
+still exceed ``EGRESS_CREDITS_MAX``. A cell is sent as four beats in
+consecutive cycles, with
 ``egr_valid`` at 1 in all of them, ``egr_sop`` in the first and ``egr_eop`` in
 the last. ``egr_data`` carries the beats in the order they arrived, and
 ``egr_mgmt`` is 1 in all four beats of a management reply on output 0.
@@ -219,7 +224,7 @@ Between cells ``egr_valid`` is 0 and ``egr_data`` is undefined. Credits that
 arrive while the output is idle are kept.
 
 Cells leave an output in the order in which their grants were given. A cell
-leaves no earlier than 10 cycles after its grant was on the pins. Cells leave
+leaves no earlier than 11 cycles after its grant was on the pins. Cells leave
 back to back while the output holds credits and stored cells.
 
 Output enable
@@ -281,7 +286,7 @@ address     name                 access  reset           contents
 ``0x01``    ``CONTROL``          RW      ``0x0000000F``  ``[3:0]`` ``OUTPUT_ENABLE``, one bit per output
 ``0x02``    ``SCRATCH``          RW      ``0x00000000``  free for software
 ``0x03``    ``ERROR_FLAGS``      RW1C    ``0x00000000``  sticky protocol errors, written 1 clears a bit
-``0x04``    ``PROTOCOL_ERRORS``  RO      0               cycles in which any ``ERROR_FLAGS`` bit was raised
+``0x04``    ``PROTOCOL_ERRORS``  RO      0               cycles with at least one protocol error event
 ``0x08+o``  ``CELLS_IN[o]``      RO      0               data cells written into output ``o``'s buffer
 ``0x0C+o``  ``CELLS_OUT[o]``     RO      0               data cells sent on output ``o``
 ``0x10+o``  ``DROPS[o]``         RO      0               data cells for output ``o`` dropped for framing
@@ -289,7 +294,9 @@ address     name                 access  reset           contents
 ==========  ===================  ======  ==============  ==========================================================
 
 Replies count in neither ``CELLS_IN[0]`` nor ``CELLS_OUT[0]``. Other
-addresses answer with status ``0x01``.
+addresses answer with status ``0x01``. When a command has several faults, an
+unknown opcode (``0x02``) is reported first, then an unknown address
+(``0x01``), then a write to a read-only register (``0x03``).
 
 ``ERROR_FLAGS`` bits:
 
