@@ -415,31 +415,41 @@
     // The latest stale transfer leaves a neighbour that registers ready, takes
     // NEIGHBOUR_RESPONSE cycles to act and registers its outputs.
     neighbour_delay = NEIGHBOUR_RESPONSE + 3;
-    for (int n = 0; n < 5; n++) begin
+    for (int n = 0; n < 12; n++) begin
       int o_watch;
+      int earliest;
       uniform_load(1, 4, 500);
       set_egress(EGRESS_RANDOM, 12, 700);
+      // Output 2 disabled and a flag raised, both cleared by the reset
       write_register(ADDRESS_CONTROL, 32'hB);
       stray_request[11] = 1;
       wait_cycles($urandom_range(300, 100));
       void'(mgmt_send(OPCODE_READ, ADDRESS_CELLS_IN + 8'(n % OUTPUTS), 32'h0, FRAMING_GOOD));
       void'(mgmt_send(OPCODE_WRITE, ADDRESS_SCRATCH, $urandom, FRAMING_GOOD));
 
-      // Reset point
-      o_watch = n % OUTPUTS;
+      // Reset point: each beat of an egress cell, each beat of a data window, a command
+      // window, an ingress credit, or a random cycle
+      o_watch = (n % 3 == 2) ? 3 : n % 3;
+      earliest = cycle;
       case (n)
-        1: begin
+        1, 2, 3, 4: begin
           @(negedge clk);
-          while (!(egr_valid[o_watch] && !egr_sop[o_watch] && !egr_eop[o_watch])) @(negedge clk);
+          while (!(egr_valid[o_watch] && egr_sop[o_watch]) && cycle - earliest < 1000) @(negedge clk);
+          repeat (n - 1) @(negedge clk);
         end
-        2: begin
+        5, 6, 7, 8: begin
           @(negedge clk);
-          while (!gnt_mgmt) @(negedge clk);
+          while (gnt_valid == '0 && cycle - earliest < 1000) @(negedge clk);
+          repeat (GRANT_LAG + n - 5) @(negedge clk);
+        end
+        9: begin
+          @(negedge clk);
+          while (!gnt_mgmt && cycle - earliest < 1000) @(negedge clk);
           repeat (GRANT_LAG + 1) @(negedge clk);
         end
-        3: begin
+        10: begin
           @(negedge clk);
-          while (ing_credit == '0) @(negedge clk);
+          while (ing_credit == '0 && cycle - earliest < 1000) @(negedge clk);
         end
         default: begin
           wait_cycles($urandom_range(200, 0));

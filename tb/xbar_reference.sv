@@ -122,6 +122,7 @@ module xbar_reference
   int reset_release = 0;
   int ready_fall = 0;
   bit ready_fell = 0;
+  bit boot_reset = 0;
   bit ready_late_reported = 0;
   int last_ready_delay = 0;
 
@@ -873,6 +874,7 @@ module xbar_reference
   endfunction
 
   function automatic void enter_reset(int c);
+    boot_reset = phase == PHASE_BOOT;
     phase = PHASE_RESET;
     reset_start = c;
     ready_fell = 0;
@@ -886,7 +888,8 @@ module xbar_reference
         if (!rst_n) enter_reset(c);
       end
       PHASE_RESET: begin
-        if (!ready_fell && !seen_ing_ready && !seen_egr_ready) begin
+        // At power-up ready may read 0 by chance before reset has acted
+        if (!ready_fell && !seen_ing_ready && !seen_egr_ready && (!boot_reset || c >= reset_start + READY_FALL_LIMIT)) begin
           ready_fell = 1;
           ready_fall = c;
         end
