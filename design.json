@@ -43,14 +43,14 @@
     "data": [],
     "seconds": 10,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=hotspot +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=registers +seed=4",
-      "+test=errors +seed=5",
-      "+test=disable +seed=6",
+      "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=hotspot +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=backpressure +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=registers +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=errors +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=disable +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=fairness +seed=8"
+      "+test=fairness +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
     ],
     "timescale": "1ns/1ps"
   },

@@ -335,6 +335,37 @@ module marsala_xbar_tb;
     if (command.framing != 0) mgmt_drops_sent++;
   endfunction
 
+  // Round-robin order of one output
+  logic [INPUTS-1:0] rr_members = '0;
+  int rr_output = -1;
+  int rr_previous = -1;
+  int rr_direction = 0;
+  int rr_grants = 0;
+
+  function automatic int next_member(int from, int direction);
+    int i;
+    i = from;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < INPUTS; k++) begin
+      i = (i + direction + INPUTS) % INPUTS;
+      if (rr_members[i]) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void check_round_robin(int i);
+    rr_grants++;
+    if (rr_previous >= 0) begin
+      if (rr_direction == 0) begin
+        if (i == next_member(rr_previous, 1)) rr_direction = 1;
+        else if (i == next_member(rr_previous, -1)) rr_direction = -1;
+      end
+      assert (rr_direction != 0 && i == next_member(rr_previous, rr_direction))
+      else bench_error($sformatf("output %0d grants input %0d after input %0d, out of round-robin order", rr_output, i, rr_previous));
+    end
+    rr_previous = i;
+  endfunction
+
   // Grants seen in this cycle
   function automatic void observe_grants(int c);
     if (ingress_silent) return;
@@ -346,6 +377,7 @@ module marsala_xbar_tb;
       if (sent_pending[i][o] > 0) sent_pending[i][o]--;
       grant_count[i][o]++;
       output_grants[o]++;
+      if (o == rr_output) check_round_robin(i);
       data_window(i, o, c + GRANT_LAG);
     end
     if (gnt_mgmt) begin

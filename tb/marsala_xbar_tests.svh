@@ -35,12 +35,38 @@
   endtask
 
   // Every input presses one output, with light traffic on the others
+  // Grants of one output whose requesters never meet another target follow round-robin
+  // order, in one direction over the inputs with requests
+  task automatic round_robin_order(int o, logic [INPUTS-1:0] members);
+    stop_requests();
+    drain();
+    rr_members = members;
+    rr_output = o;
+    rr_previous = -1;
+    rr_direction = 0;
+    rr_grants = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < INPUTS; i++) begin
+      if (!members[i]) continue;
+      request_rate[i] = 1000;
+      target[i][o] = OUTSTANDING;
+    end
+    wait_cycles(1200);
+    rr_output = -1;
+    assert (rr_grants >= 200)
+    else bench_error($sformatf("only %0d grants in the round-robin check of output %0d", rr_grants, o));
+    stop_requests();
+    drain();
+  endtask
+
   task automatic test_hotspot();
     int hot;
     int longest;
     int fewest;
     hot = seed % OUTPUTS;
     set_egress(EGRESS_GENEROUS, 16, 1000);
+    round_robin_order(hot, '1);
+    round_robin_order((hot + 1) % OUTPUTS, {$urandom, $urandom});
     reference.clear_longest_wait();
     clear_totals();
     /*verilator unroll_disable*/
@@ -103,6 +129,27 @@
                                  o, cells_out[o] - sent_before[o], output_grants[o], 8 + capacity(o)));
     end
 
+    // Five inputs on every output, so that round-robin choices are often busy, while the
+    // outputs fill with their credits withheld
+    set_egress(EGRESS_WITHHOLD, 0, 0);
+    uniform_load(1, 2, 300);
+    wait_cycles(300);
+    stop_requests();
+    wait_cycles(200);
+    for (int o = 0; o < OUTPUTS; o++) held[o] = reference.held_credits(o) + reference.held_cells(o);
+    clear_totals();
+    for (int i = 0; i < 5; i++) begin
+      request_rate[i] = 1000;
+      for (int o = 0; o < OUTPUTS; o++) target[i][o] = OUTSTANDING;
+    end
+    wait_cycles(800);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      assert (output_grants[o] + held[o] >= capacity(o) && reference.held_cells(o) == capacity(o))
+      else bench_error($sformatf("output %0d holds %0d cells with five inputs pressing, expected %0d",
+                                 o, reference.held_cells(o), capacity(o)));
+    end
+    stop_requests();
+
     // Trickled credits under moderate load
     uniform_load(1, 3, 200);
     set_egress(EGRESS_RANDOM, 8, 300);
@@ -122,11 +169,11 @@
 
   // Every register, every status code, and the counters after traffic
   task automatic test_registers();
+    logic [31:0] value;
     logic [7:0] absent [10];
     logic [7:0] unknown [8];
     logic [7:0] read_only [15];
     logic [31:0] patterns [5];
-    logic [31:0] value;
     absent = '{8'h05, 8'h06, 8'h07, 8'h15, 8'h16, 8'h17, 8'h18, 8'h3F, 8'h80, 8'hFF};
     unknown = '{8'h00, 8'h03, 8'h04, 8'h7F, 8'h80, 8'h81, 8'h82, 8'hFF};
     patterns = '{32'hA5A5_5A5A, 32'hFFFF_FFFF, 32'h0000_0000, 32'h1234_5678, $urandom};
@@ -160,6 +207,23 @@
       expect_access(OPCODE_WRITE, read_only[k], 32'hFFFF_FFFF, STATUS_READ_ONLY, 32'h0);
     expect_read(ADDRESS_ID, ID_VALUE);
     latency_probes();
+
+    // A data and a management request from input 0 in one cycle, and one input asking
+    // every output in consecutive cycles
+    for (int n = 0; n < 8; n++) begin
+      logic [7:0] tag;
+      logic [7:0] status;
+      force_request[0] = n % OUTPUTS;
+      tag = mgmt_send(OPCODE_READ, ADDRESS_ID, 32'h0, FRAMING_GOOD);
+      mgmt_wait(tag, status, value);
+      wait_cycles(30);
+      for (int o = 0; o < OUTPUTS; o++) begin
+        force_request[(n * 7 + 1) % INPUTS] = (o + n) % OUTPUTS;
+        wait_cycles(1);
+      end
+      if (n % 2 == 1) void'(mgmt_send(OPCODE_READ, ADDRESS_SCRATCH, 32'h0, FRAMING_GOOD));
+      wait_cycles(40);
+    end
 
     // Writable registers
     foreach (patterns[k]) begin
@@ -327,7 +391,40 @@
     expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_MGMT_REQUEST);
     expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
     expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1F, STATUS_DONE, 32'h0);
+
+    // Every input and output pair filled to OUTSTANDING with the outputs disabled, one
+    // request more on each, then exactly OUTSTANDING grants per pair
     drain();
+    write_register(ADDRESS_CONTROL, 32'h0);
+    clear_totals();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < INPUTS; i++) begin
+      request_rate[i] = 1000;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        target[i][o] = OUTSTANDING;
+        budget[i][o] = OUTSTANDING;
+      end
+    end
+    wait_cycles(OUTPUTS * OUTSTANDING + 20);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < INPUTS; i++) force_request[i] = o;
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+    read_register(ADDRESS_ERROR_FLAGS, value);
+    assert (value == 32'h1 << FLAG_REQUEST_OVERFLOW)
+    else bench_error($sformatf("ERROR_FLAGS reads %02h after an overflow on every pair", value));
+    read_register(ADDRESS_PROTOCOL_ERRORS, value);
+    write_register(ADDRESS_CONTROL, 32'hF);
+    drain();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < INPUTS; i++) begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        assert (grant_count[i][o] == OUTSTANDING)
+        else bench_error($sformatf("input %0d got %0d grants for output %0d, expected %0d", i, grant_count[i][o], o, OUTSTANDING));
+      end
+    end
     check_counters();
     read_all_registers();
   endtask
