@@ -15,5 +15,9 @@ all: final views
 -include mk/checks.mk
 -include mk/simchecks.mk
 
+# Landing checks, as .ci/run runs them
+ci:
+	scripts/landing.sh
+
 clean:
 	rm -rf $(BUILD)/*
