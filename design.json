@@ -21,7 +21,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -50,7 +50,8 @@
       "+test=errors +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=disable +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=fairness +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=fairness +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=testmode +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -63,8 +63,8 @@ module marsala_xbar_tb;
   logic egr_mgmt;
   logic [OUTPUTS-1:0] egr_credit = '0;
   logic egr_ready;
-  logic scan_clk = 1'b0;
   logic test_mode = 1'b0;
+  wire scan_clk = test_mode & clk;
   logic scan_en = 1'b0;
   logic [31:0] scan_in = '0;
   logic [31:0] scan_out;
@@ -771,6 +771,12 @@ module marsala_xbar_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($urandom(seed));
+
+    // In test mode the bench clock is scan_clk at its own period
+    if (test_name == "testmode") begin
+      period_ns = 10.0;
+      test_mode = 1'b1;
+    end
     $display("bench: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
     rst_n = 1'b0;
     repeat ((test_name == "reset") ? RESET_CYCLES : RESET_CYCLES + 4) @(negedge clk);
@@ -785,6 +791,7 @@ module marsala_xbar_tb;
       "disable": test_disable();
       "reset": test_reset();
       "fairness": test_fairness();
+      "testmode": test_testmode();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

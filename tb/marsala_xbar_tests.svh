@@ -406,16 +406,21 @@
       end
     end
     wait_cycles(OUTPUTS * OUTSTANDING + 20);
+    read_register(ADDRESS_PROTOCOL_ERRORS, value);
+    errors_expected = int'(value);
+
+    // The extra requests are ten cycles apart, so that each is a cycle of its own in
+    // PROTOCOL_ERRORS
     for (int o = 0; o < OUTPUTS; o++) begin
       /*verilator unroll_disable*/
-      for (int i = 0; i < INPUTS; i++) force_request[i] = o;
-      wait_cycles(1);
+      for (int i = 0; i < INPUTS; i++) begin
+        force_request[i] = o;
+        wait_cycles(10);
+      end
     end
     wait_cycles(20);
-    read_register(ADDRESS_ERROR_FLAGS, value);
-    assert (value == 32'h1 << FLAG_REQUEST_OVERFLOW)
-    else bench_error($sformatf("ERROR_FLAGS reads %02h after an overflow on every pair", value));
-    read_register(ADDRESS_PROTOCOL_ERRORS, value);
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_REQUEST_OVERFLOW);
+    expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected + INPUTS * OUTPUTS));
     write_register(ADDRESS_CONTROL, 32'hF);
     drain();
     /*verilator unroll_disable*/
@@ -667,5 +672,48 @@
     inputs = '{10, 10, 21, 0};
     outputs = '{3, 1, 3, 0};
     fairness_pattern("full output", inputs, outputs, 3);
+
+    // Output 2 full for longer than the fairness bound, one credit at a time, while
+    // output 3 presses input 10 every four cycles. A claim on input 10 that output 2
+    // held while full would keep output 3 from it.
+    reference.clear_longest_wait();
+    clear_totals();
+    egress_mode[2] = EGRESS_WITHHOLD;
+    request_rate[10] = 1000;
+    request_rate[11] = 1000;
+    target[10][2] = OUTSTANDING;
+    target[11][2] = OUTSTANDING;
+    target[10][3] = OUTSTANDING;
+    for (int n = 0; n < 8; n++) begin
+      wait_cycles(FAIRNESS_BOUND + 100);
+      egress_mode[2] = EGRESS_BUDGET;
+      egress_budget[2] = 1;
+    end
+    stop_requests();
+    drain();
+    $display("bench: held claim pattern, longest wait %0d cycles, %0d grants to input 10 on output 3",
+             longest_of(10, 3), grant_count[10][3]);
+    assert (longest_of(10, 3) <= FAIRNESS_BOUND && grant_count[10][3] >= 500)
+    else bench_error("held claim pattern starves input 10 on output 3");
     check_counters();
+  endtask
+
+  // Test mode without shift: scan_clk clocks the slice and rst_n bypasses the synchronizer
+  task automatic test_testmode();
+    logic [31:0] value;
+    set_egress(EGRESS_RANDOM, 12, 700);
+    uniform_load(1, 4, 400);
+    wait_cycles(600);
+    read_register(ADDRESS_CELLS_IN, value);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    clear_totals();
+    clear_counts();
+    mgmt_queue.delete();
+    wait_ready();
+    wait_cycles(600);
+    drain();
+    check_counters();
+    expect_read(ADDRESS_CONTROL, CONTROL_RESET);
   endtask

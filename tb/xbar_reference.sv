@@ -633,7 +633,9 @@ module xbar_reference
     data_occupancy[o]++;
     wait_cycles[i][o] = 0;
     id = next_cell;
-    next_cell = (next_cell + 1) % CELL_POOL;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < CELL_POOL && cell_live[id]; k++) id = (id + 1) % CELL_POOL;
+    next_cell = (id + 1) % CELL_POOL;
     assert (!cell_live[id])
     else report_error("bench: cell pool exhausted");
     cell_live[id] = 1;
