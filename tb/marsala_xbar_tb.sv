@@ -366,6 +366,24 @@ module marsala_xbar_tb;
     rr_previous = i;
   endfunction
 
+  // Round-robin gap of one output: grants to others between two grants of an input
+  logic [INPUTS-1:0] gap_members = '0;
+  int gap_output = -1;
+  int gap_bound = 0;
+  int gap_widest = 0;
+  int gap_since [INPUTS];
+
+  function automatic void check_gap(int i);
+    /*verilator unroll_disable*/
+    for (int m = 0; m < INPUTS; m++)
+      if (gap_members[m] && m != i && gap_since[m] >= 0) gap_since[m]++;
+    if (!gap_members[i]) return;
+    if (gap_since[i] > gap_widest) gap_widest = gap_since[i];
+    assert (gap_since[i] <= gap_bound)
+    else bench_error($sformatf("output %0d grants input %0d after %0d grants to others", gap_output, i, gap_since[i]));
+    gap_since[i] = 0;
+  endfunction
+
   // Grants seen in this cycle
   function automatic void observe_grants(int c);
     if (ingress_silent) return;
@@ -378,6 +396,7 @@ module marsala_xbar_tb;
       grant_count[i][o]++;
       output_grants[o]++;
       if (o == rr_output) check_round_robin(i);
+      if (o == gap_output) check_gap(i);
       data_window(i, o, c + GRANT_LAG);
     end
     if (gnt_mgmt) begin

@@ -673,6 +673,30 @@
     outputs = '{3, 1, 3, 0};
     fairness_pattern("full output", inputs, outputs, 3);
 
+    // Input 20 shared by outputs 1 and 2, seven more inputs on output 1 only. Same-cycle
+    // conflicts and claims may move an input of output 1 back by a few grants in its
+    // round-robin order, never by a round.
+    reference.clear_longest_wait();
+    clear_totals();
+    gap_output = 1;
+    gap_members = '0;
+    gap_bound = 8 + 4;
+    for (int i = 20; i < 28; i++) begin
+      gap_members[i] = 1'b1;
+      gap_since[i] = -1;
+      request_rate[i] = 1000;
+      target[i][1] = OUTSTANDING;
+    end
+    target[20][2] = OUTSTANDING;
+    wait_cycles(2000);
+    gap_output = -1;
+    stop_requests();
+    drain();
+    $display("bench: shared input pattern, longest wait %0d cycles, widest round-robin gap %0d grants",
+             longest_of(20, 1), gap_widest);
+    assert (grant_count[20][1] >= 40 && grant_count[20][2] >= 40)
+    else bench_error("shared input pattern starves input 20");
+
     // Output 2 full for longer than the fairness bound, one credit at a time, while
     // output 3 presses input 10 every four cycles. A claim on input 10 that output 2
     // held while full would keep output 3 from it.
@@ -684,8 +708,8 @@
     target[10][2] = OUTSTANDING;
     target[11][2] = OUTSTANDING;
     target[10][3] = OUTSTANDING;
-    for (int n = 0; n < 8; n++) begin
-      wait_cycles(FAIRNESS_BOUND + 100);
+    for (int n = 0; n < 10; n++) begin
+      wait_cycles(FAIRNESS_BOUND + 100 + $urandom_range(3, 0));
       egress_mode[2] = EGRESS_BUDGET;
       egress_budget[2] = 1;
     end
