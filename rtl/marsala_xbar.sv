@@ -1,9 +1,11 @@
 // Marsala-XBAR crossbar slice, 64 inputs and 4 outputs.
 // Each input slice registers its links and forwards requests to the
 // scheduling unit, which grants slots in the four output buffers. Granted
-// beats reach each output through two chains of mux groups, one from each
-// side of the output. Management commands from input 0 reach the register
-// unit, whose replies leave on output 0.
+// beats reach each output through chains of mux groups, which are cut at the
+// centre of the row. The far half's part is registered at the centre and the
+// near half's at the output unit, so every beat passes one chain register.
+// Management commands from input 0 reach the register unit, whose replies
+// leave on output 0.
 module marsala_xbar #(
   parameter int OUTSTANDING = 8
 ) (
@@ -68,6 +70,8 @@ module marsala_xbar #(
   logic [7:0][3:0]   partial_error_in;
   logic [7:0][255:0] partial_data_out;
   logic [7:0][3:0]   partial_error_out;
+  logic [7:0][255:0] far_data;
+  logic [7:0][3:0]   far_error;
 
   // Output units
   logic [3:0]  schedule_valid;
@@ -173,8 +177,11 @@ module marsala_xbar #(
   assign gnt_mgmt = slice_gnt_mgmt[0];
 
   // Mux groups
-  // Output o collects groups 0 to 2o eastwards and groups 7 down to 2o+1
-  // westwards, and joins the two halves at its own unit.
+  // Chains run eastwards from groups 0 and 4 and westwards from groups 7 and
+  // 3. For output o, the half of the row that holds it is the near part,
+  // which reaches its unit from both sides. The other half is the far part,
+  // registered in the group next to the centre, group 4 for outputs 0 and 1
+  // and group 3 for outputs 2 and 3.
   for (genvar g = 0; g < 8; g++) begin : g_mux_group
     logic [31:0] group_select;
 
@@ -184,7 +191,7 @@ module marsala_xbar #(
 
     for (genvar o = 0; o < 4; o++) begin : g_chain
       if (g <= 2*o) begin : g_west
-        if (g == 0) begin : g_end
+        if ((g == 0) || (g == 4)) begin : g_end
           assign partial_data_in[g][64*o +: 64] = 64'd0;
           assign partial_error_in[g][o] = 1'b0;
         end else begin : g_link
@@ -192,7 +199,7 @@ module marsala_xbar #(
           assign partial_error_in[g][o] = partial_error_out[g-1][o];
         end
       end else begin : g_east
-        if (g == 7) begin : g_end
+        if ((g == 3) || (g == 7)) begin : g_end
           assign partial_data_in[g][64*o +: 64] = 64'd0;
           assign partial_error_in[g][o] = 1'b0;
         end else begin : g_link
@@ -202,19 +209,26 @@ module marsala_xbar #(
       end
     end
 
-    xbar_mux_group u_mux_group (
+    xbar_mux_group #(
+      .FAR_OUTPUTS ((g == 3) ? 4'b1100 : (g == 4) ? 4'b0011 : 4'b0000)
+    ) u_mux_group (
+      .clk               (core_clk),
       .beat_data         (beat_data[512*g +: 512]),
       .beat_error        (beat_error[8*g +: 8]),
       .beat_select       (group_select),
       .partial_data_in   (partial_data_in[g]),
       .partial_error_in  (partial_error_in[g]),
       .partial_data_out  (partial_data_out[g]),
-      .partial_error_out (partial_error_out[g])
+      .partial_error_out (partial_error_out[g]),
+      .far_data          (far_data[g]),
+      .far_error         (far_error[g])
     );
   end
 
   // Output units
   for (genvar o = 0; o < 4; o++) begin : g_output
+    localparam int FAR_GROUP = (o < 2) ? 4 : 3;
+
     xbar_output_unit #(
       .INDEX (o)
     ) u_output (
@@ -226,6 +240,8 @@ module marsala_xbar #(
       .west_error       (partial_error_out[2*o][o]),
       .east_data        (partial_data_out[2*o+1][64*o +: 64]),
       .east_error       (partial_error_out[2*o+1][o]),
+      .far_data         (far_data[FAR_GROUP][64*o +: 64]),
+      .far_error        (far_error[FAR_GROUP][o]),
       .schedule_valid   (schedule_valid[o]),
       .schedule_reply   ((o == 0) ? schedule_reply : 1'b0),
       .slot_freed_drop  (slot_freed_drop[o]),

@@ -1,5 +1,12 @@
-// AND-OR of eight slices' beats for each output, merged into the output's chain
-module xbar_mux_group (
+// AND-OR of eight slices' beats for each output, merged into the output's chain.
+// The chains are cut at the centre of the row. For the outputs in FAR_OUTPUTS
+// this group is the last one of the far part, and it registers that part's
+// partial result before it crosses the near half to the output unit.
+module xbar_mux_group #(
+  parameter logic [3:0] FAR_OUTPUTS = 4'b0000
+) (
+  input  logic         clk,
+
   // Slice k: beat_data[64*k+63:64*k], beat_select[4*k+o] for output o
   input  logic [511:0] beat_data,
   input  logic [7:0]   beat_error,
@@ -9,7 +16,9 @@ module xbar_mux_group (
   input  logic [255:0] partial_data_in,
   input  logic [3:0]   partial_error_in,
   output logic [255:0] partial_data_out,
-  output logic [3:0]   partial_error_out
+  output logic [3:0]   partial_error_out,
+  output logic [255:0] far_data,
+  output logic [3:0]   far_error
 );
 
   for (genvar o = 0; o < 4; o++) begin : g_output
@@ -23,6 +32,20 @@ module xbar_mux_group (
       {partial_error_in[o], partial_data_in[64*o +: 64]}
       | selected[0] | selected[1] | selected[2] | selected[3]
       | selected[4] | selected[5] | selected[6] | selected[7];
+
+    // Far part register at the centre
+    if (FAR_OUTPUTS[o]) begin : g_far
+      logic [64:0] far_partial_q;
+
+      always_ff @(posedge clk) begin
+        far_partial_q <= {partial_error_out[o], partial_data_out[64*o +: 64]};
+      end
+
+      assign {far_error[o], far_data[64*o +: 64]} = far_partial_q;
+    end else begin : g_near
+      assign far_error[o] = 1'b0;
+      assign far_data[64*o +: 64] = 64'd0;
+    end
   end
 
 endmodule

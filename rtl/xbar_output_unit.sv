@@ -1,6 +1,8 @@
 // One output's cell buffer with its write stage, slot manager, two SRAMs and egress reader.
 // A grant starts a write window, which takes a slot from the free list and
-// writes the four beats from the chain halves (or a management reply) into it.
+// writes the four beats into it. A beat is the near part of its chain,
+// registered here, ORed with the far part registered at the centre of the
+// row, or a management reply.
 // A good cell joins the cell order and leaves when the egress holds a credit,
 // and its slot is freed after the last read. The egress credit counter and
 // the schedule notice run on the free clock, the rest on the gated clock.
@@ -12,11 +14,13 @@ module xbar_output_unit #(
   input  logic        scan_en,
   input  logic        port_ready,
 
-  // Chain halves
+  // Near part of the chain from both sides, far part registered
   input  logic [63:0] west_data,
   input  logic        west_error,
   input  logic [63:0] east_data,
   input  logic        east_error,
+  input  logic [63:0] far_data,
+  input  logic        far_error,
 
   // Scheduling unit
   input  logic        schedule_valid,
@@ -59,14 +63,15 @@ module xbar_output_unit #(
   // Write schedule
   logic        schedule_notice;
   logic        schedule_notice_reply;
-  logic [1:0]  schedule_phase;
-  logic [1:0]  schedule_phase_reply;
+  logic [2:0]  schedule_phase;
+  logic [2:0]  schedule_phase_reply;
   logic        capture_active;
   logic [1:0]  capture_beat;
   logic        capture_reply;
   logic [4:0]  capture_slot;
 
   // Write register
+  logic [64:0] near_partial_q;
   logic [63:0] write_data;
   logic        write_error;
   logic        write_enable_low;
@@ -127,7 +132,8 @@ module xbar_output_unit #(
   // Clock gate
   // The enable is forced during reset, rises with the grant's schedule well
   // ahead of the window, and holds until the egress registers have cleared
-  // after the last beat. Every term comes from a register of this unit,
+  // after the last beat. It covers the near part register one cycle ahead of
+  // the write register. Every term comes from a register of this unit,
   // because the gate sees its clock earlier than the registers do.
   assign clock_enable = reset_q
                       | schedule_notice
@@ -179,23 +185,25 @@ module xbar_output_unit #(
   end
 
   // Write schedule
-  // The slot is taken from the free list one cycle before the first beat
-  // reaches the write register.
+  // The first beat is in the slice's beat register three cycles after the
+  // notice and in the chain registers four cycles after it. The slot is taken
+  // from the free list one cycle before the first beat reaches the write
+  // register.
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
-      schedule_phase <= 2'd0;
-      schedule_phase_reply <= 2'd0;
+      schedule_phase <= 3'd0;
+      schedule_phase_reply <= 3'd0;
       capture_active <= 1'b0;
       capture_beat <= 2'd0;
       capture_reply <= 1'b0;
       capture_slot <= 5'd0;
     end else begin
-      schedule_phase <= {schedule_phase[0], schedule_notice};
-      schedule_phase_reply <= {schedule_phase_reply[0], schedule_notice_reply};
-      if (schedule_phase[1]) begin
+      schedule_phase <= {schedule_phase[1:0], schedule_notice};
+      schedule_phase_reply <= {schedule_phase_reply[1:0], schedule_notice_reply};
+      if (schedule_phase[2]) begin
         capture_active <= 1'b1;
         capture_beat <= 2'd0;
-        capture_reply <= schedule_phase_reply[1];
+        capture_reply <= schedule_phase_reply[2];
         capture_slot <= free_index;
       end else if (capture_active) begin
         capture_active <= (capture_beat != 2'd3);
@@ -207,10 +215,15 @@ module xbar_output_unit #(
   assign reply_select = REPLY_PATH & capture_active & capture_reply;
   assign reply_beat = capture_beat;
 
+  // Near part register
+  always_ff @(posedge gated_clk) begin
+    near_partial_q <= {west_error | east_error, west_data | east_data};
+  end
+
   // Write register
   always_ff @(posedge gated_clk) begin
-    write_data <= west_data | east_data | (reply_data & {64{reply_select}});
-    write_error <= west_error | east_error;
+    write_data <= near_partial_q[63:0] | far_data | (reply_data & {64{reply_select}});
+    write_error <= near_partial_q[64] | far_error;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -276,7 +289,7 @@ module xbar_output_unit #(
     end
   end
 
-  assign slots_taken = schedule_phase[1] ? free_lowest : 32'd0;
+  assign slots_taken = schedule_phase[2] ? free_lowest : 32'd0;
   assign slots_dropped = cell_drop ? (32'd1 << write_slot) : 32'd0;
   assign slots_read = read_done ? (32'd1 << read_slot) : 32'd0;
 
@@ -290,7 +303,7 @@ module xbar_output_unit #(
 
   // Egress reader start
   // A cell completing this cycle goes straight to the reader when the cell
-  // order is empty, so that it leaves ten cycles after its grant.
+  // order is empty, so that it leaves eleven cycles after its grant.
   assign reader_free = !read_active | (read_beat == 2'd3);
   assign read_start = reader_free & credit_available & (!order_empty | cell_good);
   assign start_slot = order_empty ? write_slot : order_entry[0][4:0];
