@@ -111,38 +111,48 @@ module xbar_sched #(
 
   // The search runs over the requests twice, masked below and plain above,
   // so the first set bit is the first requester at or after the pointer. The
-  // prefix is a Sklansky tree, which synthesized smaller than Kogge-Stone at
-  // the same depth.
-  function automatic logic [127:0] below(input logic [127:0] value);
-    logic [127:0] span;
-    span = {value[126:0], 1'b0};
-    for (int k = 1; k < 128; k = k * 2) begin
-      for (int i = 0; i < 128; i++) begin
-        if ((i & k) != 0) begin
-          span[i] = span[i] | span[(i & ~(2 * k - 1)) + k - 1];
-        end
-      end
-    end
-    return span;
-  endfunction
-
+  // exclusive prefix OR is a Sklansky tree, which synthesized smaller than
+  // Kogge-Stone at the same depth.
   logic [OUTPUTS-1:0][127:0] choice_span;
   logic [OUTPUTS-1:0][127:0] choice_below;
-  logic [OUTPUTS-1:0][127:0] choice_wide;
   logic [OUTPUTS-1:0][127:0] free_span;
   logic [OUTPUTS-1:0][127:0] free_below;
+
+  for (genvar o = 0; o < OUTPUTS; o++) begin : search
+    logic [7:0][127:0] choice_tree;
+    logic [7:0][127:0] free_tree;
+
+    assign choice_span[o] = {pending[o], pending[o] & mask_q[o]};
+    assign free_span[o] = {eligible[o], eligible[o] & mask_q[o]};
+    assign choice_tree[0] = {choice_span[o][126:0], 1'b0};
+    assign free_tree[0] = {free_span[o][126:0], 1'b0};
+
+    for (genvar level = 0; level < 7; level++) begin : tree
+      localparam int SPAN = 1 << level;
+
+      for (genvar block = 0; block < 64 / SPAN; block++) begin : group
+        localparam int LOW = 2 * SPAN * block;
+
+        assign choice_tree[level+1][LOW +: SPAN] = choice_tree[level][LOW +: SPAN];
+        assign choice_tree[level+1][LOW + SPAN +: SPAN] = choice_tree[level][LOW + SPAN +: SPAN] | {SPAN{choice_tree[level][LOW + SPAN - 1]}};
+        assign free_tree[level+1][LOW +: SPAN] = free_tree[level][LOW +: SPAN];
+        assign free_tree[level+1][LOW + SPAN +: SPAN] = free_tree[level][LOW + SPAN +: SPAN] | {SPAN{free_tree[level][LOW + SPAN - 1]}};
+      end
+    end
+
+    assign choice_below[o] = choice_tree[7];
+    assign free_below[o] = free_tree[7];
+  end
+
+  logic [OUTPUTS-1:0][127:0] choice_wide;
   logic [OUTPUTS-1:0][127:0] free_wide;
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
-      choice_span[o] = {pending[o], pending[o] & mask_q[o]};
-      choice_below[o] = below(choice_span[o]);
       choice_wide[o] = choice_span[o] & ~choice_below[o];
       choice[o] = choice_wide[o][127:64] | choice_wide[o][63:0];
       choice_found[o] = choice_below[o][127] | choice_span[o][127];
       choice_after[o] = choice_below[o][64] ? choice_below[o][63:0] : choice_below[o][127:64];
-      free_span[o] = {eligible[o], eligible[o] & mask_q[o]};
-      free_below[o] = below(free_span[o]);
       free_wide[o] = free_span[o] & ~free_below[o];
       free_choice[o] = free_wide[o][127:64] | free_wide[o][63:0];
       free_choice_found[o] = free_below[o][127] | free_span[o][127];
