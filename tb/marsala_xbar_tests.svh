@@ -37,7 +37,7 @@
   // Every input presses one output, with light traffic on the others
   // Grants of one output whose requesters never meet another target follow round-robin
   // order, in one direction over the inputs with requests
-  task automatic round_robin_order(int o, logic [INPUTS-1:0] members);
+  task automatic round_robin_order(int o, logic [INPUTS-1:0] members, int cycles);
     stop_requests();
     drain();
     rr_members = members;
@@ -51,9 +51,9 @@
       request_rate[i] = 1000;
       target[i][o] = OUTSTANDING;
     end
-    wait_cycles(1200);
+    wait_cycles(cycles);
     rr_output = -1;
-    assert (rr_grants >= 200)
+    assert (rr_grants >= cycles / 6)
     else bench_error($sformatf("only %0d grants in the round-robin check of output %0d", rr_grants, o));
     stop_requests();
     drain();
@@ -65,8 +65,22 @@
     int fewest;
     hot = seed % OUTPUTS;
     set_egress(EGRESS_GENEROUS, 16, 1000);
-    round_robin_order(hot, '1);
-    round_robin_order((hot + 1) % OUTPUTS, {$urandom, $urandom});
+    round_robin_order(hot, '1, 1200);
+    round_robin_order((hot + 1) % OUTPUTS, {$urandom, $urandom}, 600);
+
+    // Sparse requesters, so that the next choice lies across long empty stretches
+    for (int n = 0; n < 10; n++) begin
+      logic [INPUTS-1:0] members;
+      if (n < 4) begin
+        members = '0;
+        for (int k = 0; k <= n + 1; k++) members[$urandom_range(INPUTS - 1, 0)] = 1'b1;
+      end else begin
+        members = {$urandom, $urandom} & {$urandom, $urandom} & {$urandom, $urandom};
+      end
+      members[$urandom_range(INPUTS - 1, 0)] = 1'b1;
+      members[$urandom_range(INPUTS - 1, 0)] = 1'b1;
+      round_robin_order(n % OUTPUTS, members, 300);
+    end
     reference.clear_longest_wait();
     clear_totals();
     /*verilator unroll_disable*/
