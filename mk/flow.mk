@@ -81,3 +81,46 @@ flow-report:
 flow-picture:
 	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
 	  OPENROAD_EXE=$(PICTURE_EXE) PICTURE_STAGE=$(FLOW_REPORT_STAGE)
+
+# Placed design: constraints of both modes, SRAM placement and supplies
+.PHONY: check-placed-design check-placed-design-bad
+CHECK_EXE ?= $(shell command -v openroad)
+PLACED_CHECK_DIR := $(FLOW_WORK)/check
+PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+# $(call check_placed,DEF,functional SDC,shift SDC,log name)
+# The endpoints and the layout are judged in the functional session only.
+define check_placed
+	@mkdir -p $(PLACED_CHECK_DIR)
+	@log=$(PLACED_CHECK_DIR)/$(4); \
+	PLACED_DEF=$(1) PLACED_SDC=$(2) PLACED_MODE=func \
+	  $(CHECK_EXE) -exit -no_init -no_splash flow/check_placed_design.tcl > $$log.func.log 2>&1 & \
+	PLACED_DEF=$(1) PLACED_SDC=$(3) PLACED_MODE=shift PLACED_LAYOUT=0 PLACED_ENDPOINTS=0 \
+	  $(CHECK_EXE) -exit -no_init -no_splash flow/check_placed_design.tcl > $$log.shift.log 2>&1 & \
+	wait; status=0; \
+	for mode in func shift; do \
+	  grep -E '^[a-z_]+ (PASS|FAIL) |^CHECK ' $$log.$$mode.log || tail -n 5 $$log.$$mode.log; \
+	  [ "$$(tail -n 1 $$log.$$mode.log)" = "CHECK placed_design PASS" ] || status=1; \
+	done; \
+	[ $$status -eq 0 ] || echo "logs: $$log.func.log $$log.shift.log"; \
+	exit $$status
+endef
+
+check-placed-design:
+	$(call check_placed,$(PLACED_DEF),$(abspath constraints/func.sdc),$(abspath constraints/shift.sdc),placed)
+
+# The check on a misspelt port in the SDC and an SRAM 10 nm off its site grid.
+# It passes when the check fails on exactly these faults.
+check-placed-design-bad:
+	@mkdir -p $(PLACED_CHECK_DIR)/bad
+	python3 flow/make_bad_placed.py constraints/func.sdc $(PLACED_DEF) $(PLACED_CHECK_DIR)/bad
+	@! $(MAKE) --no-print-directory check-placed-design-run-bad
+	@log=$(PLACED_CHECK_DIR)/bad.func.log; \
+	for item in 'sdc FAIL' 'endpoints FAIL' 'macro_site FAIL' 'CHECK placed_design FAIL'; do \
+	  grep -q "^$$item" $$log || { echo "expected '$$item' in $$log"; exit 1; }; \
+	done; \
+	echo "check-placed-design failed on the bad inputs, as it must"
+
+.PHONY: check-placed-design-run-bad
+check-placed-design-run-bad:
+	$(call check_placed,$(PLACED_CHECK_DIR)/bad/bad.def,$(PLACED_CHECK_DIR)/bad/bad.sdc,$(abspath constraints/shift.sdc),bad)
