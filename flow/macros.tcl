@@ -30,6 +30,7 @@ dict for {unit names} $pairs {
   set west_x [expr { $center - $channel / 2.0 - $width }]
   set west_x [expr { $core_left + round(($west_x - $core_left) / $site_width) * $site_width }]
   set east_x [expr { $west_x + $width + $channel }]
+  set east_x [expr { $core_left + round(($east_x - $core_left) / $site_width) * $site_width }]
   place_macro -macro_name $west -location [list $west_x $core_bottom] -orientation MY -exact
   place_macro -macro_name $east -location [list $east_x $core_bottom] -orientation R0 -exact
   foreach name [list $west $east] {

@@ -89,4 +89,7 @@ for { set k 0 } { $k < $chains } { incr k } {
   }
 }
 close $chain_file
+
+# The output buffers came after the supplies were joined.
+global_connect
 utl::report "Scan: $count flops in $chains chains of at most $longest"

@@ -119,4 +119,5 @@ foreach inst [$block getInsts] {
   utl::report [format "SRAM clock %s: %s from %s, arrival %.1f against register mean %.1f ps" \
     $name [lindex $chosen 0] [$feed getName] [lindex $chosen 2] $target]
 }
+global_connect
 estimate_parasitics -placement
