@@ -65,21 +65,15 @@
     int fewest;
     hot = seed % OUTPUTS;
     set_egress(EGRESS_GENEROUS, 16, 1000);
-    round_robin_order(hot, '1, 1200);
-    round_robin_order((hot + 1) % OUTPUTS, {$urandom, $urandom}, 600);
+    round_robin_order(hot, '1, 800);
+    round_robin_order((hot + 1) % OUTPUTS, {$urandom, $urandom}, 400);
 
     // Sparse requesters, so that the next choice lies across long empty stretches
-    for (int n = 0; n < 10; n++) begin
+    for (int n = 0; n < 32; n++) begin
       logic [INPUTS-1:0] members;
-      if (n < 4) begin
-        members = '0;
-        for (int k = 0; k <= n + 1; k++) members[$urandom_range(INPUTS - 1, 0)] = 1'b1;
-      end else begin
-        members = {$urandom, $urandom} & {$urandom, $urandom} & {$urandom, $urandom};
-      end
-      members[$urandom_range(INPUTS - 1, 0)] = 1'b1;
-      members[$urandom_range(INPUTS - 1, 0)] = 1'b1;
-      round_robin_order(n % OUTPUTS, members, 300);
+      members = (n < 16) ? '0 : {$urandom, $urandom} & {$urandom, $urandom} & {$urandom, $urandom};
+      for (int k = 0; k < 2 + n % 2; k++) members[$urandom_range(INPUTS - 1, 0)] = 1'b1;
+      round_robin_order(n % OUTPUTS, members, 200);
     end
     reference.clear_longest_wait();
     clear_totals();
