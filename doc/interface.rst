@@ -113,8 +113,11 @@ accepted request is granted once.
 
 Input 0 asks for the management unit with ``req_mgmt``, in any cycle,
 independently of ``req_valid[0]``. At most one management request may wait for
-its grant. A second ``req_mgmt`` before the first one's ``gnt_mgmt`` has been
-seen is dropped and sets ``ERROR_FLAGS.MGMT_REQUEST``. ``req_mgmt`` on any
+its grant. The ingress may send the next ``req_mgmt`` from the cycle in which
+``gnt_mgmt`` of the previous one is on the pins. A ``req_mgmt`` sent earlier
+is dropped and sets ``ERROR_FLAGS.MGMT_REQUEST``. A request that arrives while
+the unit still holds the previous command is kept and granted once the unit is
+free. ``req_mgmt`` on any
 other input does not exist.
 
 Grants
@@ -254,7 +257,7 @@ beat      bits         command
 0         ``[55:48]``  tag, returned in the reply
 0         ``[7:0]``    register address
 1         ``[31:0]``   write data
-2, 3                   not read
+2, 3                   ignored
 ========  ===========  =================================================================
 
 ========  ===========  =================================================================
@@ -269,7 +272,8 @@ beat      bits         reply
 all       other bits   0
 ========  ===========  =================================================================
 
-A command with a framing error is dropped without a reply and counted in
+All bits of a command that the table does not name are ignored. A command
+with a framing error is dropped without a reply and counted in
 ``MGMT_DROPS``. The management unit is free for the next command once the
 reply's last beat has been written, or once a bad command has been dropped.
 
