@@ -25,11 +25,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
-# The kit's narrow cells crowd pin access and stay out, except the HB delay
-# cells, which take a third fewer cells than buffers for hold at the ports.
-# DFFHQx4 has no scan twin.
+# The kit's narrow cells crowd pin access and stay out. DFFHQx4 has no scan
+# twin. The HB delay cells take a third fewer cells than buffers for hold at
+# the ports, so the hold repair after the tree gets them back, but the
+# placer's rebuffering used them as buffers of 110 to 190 ps.
+export HOLD_CELLS = HB*xp67*
 override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp* AOI*xp* INVxp* MAJIxp* NAND*xp* \
-  NOR*xp* O2A1O1*xp* OAI*xp* XNOR*xp* XOR*xp* HAxp* SDF* ICG* DFFHQx4*
+  NOR*xp* O2A1O1*xp* OAI*xp* XNOR*xp* XOR*xp* HAxp* SDF* ICG* DFFHQx4* $(HOLD_CELLS)
 
 export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/parasitics.tcl
 
@@ -68,6 +70,9 @@ export PLACE_DENSITY = 0.60
 export DONT_BUFFER_PORTS = 1
 export OUTPUT_UNIT_MEMBERS = *u_output.*
 export SCHED_MEMBERS = u_sched.*
+# The scheduling unit's region is sized for a denser placement than the rest,
+# so that its one-cycle loop spans 110 um rather than 160.
+export SCHED_DENSITY ?= 0.75
 export SLICE_MEMBERS = *u_slice.*
 export NORTH_BAND = 16
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place_pre.tcl

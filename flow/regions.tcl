@@ -86,17 +86,21 @@ dict for {inst unit} $unit_of {
   }
 }
 
-proc add_region { block name box insts } {
-  lassign $box x0 y0 x1 y1
+proc add_region { block name boxes insts } {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set sizes {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    lappend sizes [format "%.1f x %.1f um" [ord::dbu_to_microns [expr { $x1 - $x0 }]] \
+      [ord::dbu_to_microns [expr { $y1 - $y0 }]]]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
     $group addInst $inst
   }
-  utl::report [format "Region %s: %d cells in %.1f x %.1f um" $name [llength $insts] \
-    [ord::dbu_to_microns [expr { $x1 - $x0 }]] [ord::dbu_to_microns [expr { $y1 - $y0 }]]]
+  utl::report "Region $name: [llength $insts] cells in [join $sizes { and }]"
 }
 
 # Output units reach 10 um beyond their SRAMs, and 2 um on the side of the scheduling unit.
@@ -110,11 +114,12 @@ foreach unit $units {
   set east [expr { $unit == $middle - 1 ? $inner : $outer }]
   set box [list [expr { max([$core xMin], $x0 - $west) }] [$core yMin] \
     [expr { min([$core xMax], $x1 + $east) }] [expr { $y1 + 4 * $um }]]
-  add_region $block "output_$unit" $box [dict get $members "output_$unit"]
+  add_region $block "output_$unit" [list $box] [dict get $members "output_$unit"]
 }
 
-# The scheduling unit's height gives its cells the placement density, but
-# leaves the north band to the slices.
+# The scheduling unit fills the gap between the pairs of outputs 1 and 2 up
+# to the north band. Where that gap cannot hold its cells at the unit's
+# density, the region widens in the middle band over the two pairs.
 set west_pair [dict get $pairs [lindex $units [expr { $middle - 1 }]]]
 set east_pair [dict get $pairs [lindex $units $middle]]
 set x0 [expr { [lindex $west_pair 2] + $inner }]
@@ -126,11 +131,20 @@ foreach inst [dict get $members scheduling] {
   set width [expr { [$master getWidth] + ([padded_master $master] ? 2 * $site_width : 0) }]
   set area [expr { $area + $width * [$master getHeight] }]
 }
-set height [expr { $area / $::env(PLACE_DENSITY) / ($x1 - $x0) }]
-set height [expr { min($height, [$core dy] - $::env(NORTH_BAND) * $um) }]
-add_region $block scheduling [list $x0 [$core yMin] $x1 [expr { round([$core yMin] + $height) }]] \
-  [dict get $members scheduling]
+set needed [expr { $area / $::env(SCHED_DENSITY) }]
+set band_bottom [expr { [$core yMax] - round($::env(NORTH_BAND) * $um) }]
+set height [expr { min($needed / ($x1 - $x0), $band_bottom - [$core yMin]) }]
+set boxes [list [list $x0 [$core yMin] $x1 [expr { round([$core yMin] + $height) }]]]
+set shortfall [expr { $needed - ($x1 - $x0) * $height }]
+set middle_bottom [expr { max([lindex $west_pair 3], [lindex $east_pair 3]) + 4 * $um }]
+if { $shortfall > 0 && $middle_bottom < $band_bottom } {
+  set middle_width [expr { ($x1 - $x0) + $shortfall / ($band_bottom - $middle_bottom) }]
+  set center [expr { ($x0 + $x1) / 2 }]
+  lappend boxes [list [expr { round($center - $middle_width / 2) }] $middle_bottom $x0 $band_bottom]
+  lappend boxes [list $x1 $middle_bottom [expr { round($center + $middle_width / 2) }] $band_bottom]
+}
+add_region $block scheduling $boxes [dict get $members scheduling]
 
 # Slices under their pins
-add_region $block slices [list [$core xMin] [expr { [$core yMax] - round($::env(NORTH_BAND) * $um) }] \
-  [$core xMax] [$core yMax]] [dict get $members slices]
+add_region $block slices [list [list [$core xMin] $band_bottom [$core xMax] [$core yMax]]] \
+  [dict get $members slices]
