@@ -83,6 +83,36 @@ foreach key [lsort [dict keys $groups]] {
   lassign [dict get $groups $key] count worst longest
   puts $report [format "%-32s %9d %9.1f %11.1f" $key $count $worst $longest]
 }
+
+# Worst paths by endpoint, with their gate levels and the wire between pins
+puts $report "\nWorst paths of the clock, by endpoint"
+puts $report [format "%-9s %6s %8s %9s  %s" "slack ps" levels "wire um" "span um" "start -> end"]
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+                -path_group clk] {
+  set levels 0
+  set wire 0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { $previous ne "" && ![get_property $pin is_port] && ![get_property $previous is_port]
+         && [get_property $pin direction] eq "input" } {
+      lassign [location_of $previous] x0 y0
+      lassign [location_of $pin] x1 y1
+      set wire [expr { $wire + abs($x1 - $x0) + abs($y1 - $y0) }]
+    }
+    if { [get_property $pin direction] eq "output" && ![get_property $pin is_port] } {
+      incr levels
+    }
+    set previous $pin
+  }
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  lassign [location_of $start] x0 y0
+  lassign [location_of $end] x1 y1
+  puts $report [format "%-9.1f %6d %8.1f %9.1f  %s -> %s" [get_property $path slack] \
+    [expr { $levels - 1 }] [ord::dbu_to_microns $wire] [ord::dbu_to_microns [expr { abs($x1 - $x0) + abs($y1 - $y0) }]] \
+    [get_full_name $start] [get_full_name $end]]
+}
 close $report
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $file
 
@@ -118,4 +148,37 @@ if { $::clock_tree_built } {
   puts $report "SRAM clock pins: [lsort -real $sram_arrivals]\n"
   close $report
   report_clock_skew -digits 1 >> $file
+
+  # Hold cells from the repair, and those on the paths from input ports
+  set hold_cells 0
+  foreach inst [$block getInsts] {
+    if { [string match hold* [$inst getName]] } {
+      incr hold_cells
+    }
+  }
+  set on_ports 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" || [$bterm getNet] == "NULL" } {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while { [llength $nets] > 0 } {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [$iterm isInputSignal] && [string match hold* [$inst getName]] } {
+          incr on_ports
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  set report [open $file a]
+  puts $report "\nHold cells $hold_cells, of them on input port paths $on_ports"
+  close $report
 }

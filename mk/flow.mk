@@ -67,8 +67,16 @@ place: floorplan $(FLOW_RESULTS)/place.scripts
 cts: place $(FLOW_RESULTS)/cts.scripts
 	$(FLOW_MAKE) cts
 
+# One global route of the trial tree, without repair, for the overflow by
+# band and at the edge of the north band
+global-route: cts
+	$(FLOW_MAKE) grt SKIP_INCREMENTAL_REPAIR=1 || status=$$?; \
+	python3 flow/congestion_bands.py $(FLOW_REPORTS)/congestion.rpt $(FLOW_RESULTS)/3_place.def \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef 16 | tee $(FLOW_REPORTS)/congestion_bands.txt; \
+	exit $${status:-0}
+
 # Pin order for the neighbours, from the floorplan
-.PHONY: pin-order flow-report flow-picture
+.PHONY: pin-order flow-report flow-picture global-route
 pin-order: floorplan
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/pin_order.tcl) \
 	  PIN_ORDER_FILE=$(FLOW_WORK)/pin_order.csv
