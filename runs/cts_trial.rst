@@ -2,7 +2,8 @@ Trial clock tree on the placed netlist
 ======================================
 
 The tree was built by the flow's tree builder on the placements of layout-2,
-layout-4 and layout-5, with clock wires estimated with the M6 and M7 values. The SRAM
+layout-4 and layout-5, with clock wires estimated with the M6 and M7 values.
+All three were made on the netlist with the placeholder scheduling unit. The SRAM
 clock pins were taken off the clock nets before the tree, and each SRAM then
 got its own ``BUFx12f`` beside its pins, fed from the net above the nearest
 leaf buffer of its output's gated tree (``flow/sram_clocks.tcl``). Figures

@@ -1,9 +1,16 @@
-run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
-layout-1,cts,4.7,0.0,-76.6,,,,place_ports_hold.rst
-layout-2,place,-104.7,-25432.9,,,,,place_ports_hold.rst
-layout-2,cts,1.9,0.0,-53.1,,,10965.0,place_ports_hold.rst
-layout-3,cts,,,,,,,place_ports_hold.rst
-layout-4,place,-456.0,-337536.3,,,,9547.7,place_regions.rst
-layout-4,cts,-133.0,-93761.4,22.7,,,10491.3,cts_trial.rst
-layout-5,place,-446.5,-276512.2,,,,9785.7,place_regions.rst
-layout-5,cts,-173.4,-105354.6,28.5,,,10811.4,cts_trial.rst
+run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record,netlist
+layout-1,cts,4.7,0.0,-76.6,,,,place_ports_hold.rst,placeholder
+layout-2,place,-104.7,-25432.9,,,,,place_ports_hold.rst,placeholder
+layout-2,cts,1.9,0.0,-53.1,,,10965.0,place_ports_hold.rst,placeholder
+layout-3,cts,,,,,,,place_ports_hold.rst,placeholder
+layout-4,place,-456.0,-337536.3,,,,9547.7,place_regions.rst,placeholder
+layout-4,cts,-133.0,-93761.4,22.7,,,10491.3,cts_trial.rst,placeholder
+layout-5,place,-446.5,-276512.2,,,,9785.7,place_regions.rst,placeholder
+layout-5,cts,-173.4,-105354.6,28.5,,,10811.4,cts_trial.rst,placeholder
+layout-6,place,-992.0,-1487429.0,-10.5,,,10133.1,place_scheduling.rst,real
+layout-7,place,51.2,0.0,-11.6,,,10522.9,place_scheduling.rst,real
+layout-8,place,-112.9,-19564.1,-10.2,,,10457.9,place_scheduling.rst,real
+layout-8,cts,-118.9,-73328.5,-67.9,,,11616.4,place_scheduling.rst,real
+layout-8,grt,,,,69848,,,place_scheduling.rst,real
+layout-9,place,51.0,0.0,-9.9,,,10516.2,place_scheduling.rst,real
+layout-9,cts,4.2,0.0,8.6,,,11545.6,place_scheduling.rst,real
