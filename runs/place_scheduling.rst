@@ -114,13 +114,15 @@ TT       175.6 ps    50.9 ps   137.8 to 142.1 ps
 =======  ==========  ========  ==========================
 
 The latest sink at every corner is the reset synchronizer, and the earliest
-a chain register in mux group 3. The flow's own report, which reads the SDC
-(with its driving cell on the clock port) and takes the clock wires as the
-mean of M6 and M7, gives more: 253.1 to 371.3 ps at the slow corner, a
-spread of 118.2 ps, with the slices at 275.8 to 364.1 ps and the scheduling
-unit at 274.3 to 371.3 ps. The two estimates disagree by up to 130 ps, so
-insertion against 350 ps and skew against 80 ps are not settled until the
-tree is timed on extracted wires.
+a chain register in mux group 3. With the functional SDC, and so its driving
+cell on the clock port, the same check gives 258.1 ps and 77.9 ps at SS and
+148.1 ps and 41.3 ps at FF, which leaves 2 ps of the skew limit. The flow's
+own report, which takes the clock wires as the mean of M6 and M7 and times
+with the router's estimate, gives more: 253.1 to 371.3 ps at the slow
+corner, a spread of 118.2 ps, with the slices at 275.8 to 364.1 ps and the
+scheduling unit at 274.3 to 371.3 ps. The estimates disagree by up to
+110 ps, so insertion against 350 ps and skew against 80 ps are not settled
+until the tree is timed on extracted wires.
 
 Global route on layout-8
 ------------------------
