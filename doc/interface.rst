@@ -26,7 +26,7 @@ name                          value    meaning
 ``OUTPUTS``                   4        egress links
 ``SLOTS``                     32       cells buffered per output (31 data and 1 reply on output 0)
 ``BEATS``                     4        64-bit beats per 32-byte cell
-``OUTSTANDING``               8        requests per input and output that may wait for a grant
+``OUTSTANDING``               4        requests per input and output that may wait for a grant
 ``GRANT_LATENCY``             4        request on the pins to its grant on the pins, uncontended
 ``GRANT_LAG``                 2        grant on the pins to the cell's first beat on the pins
 ``CREDIT_LAG``                8        grant on the pins to its ``ing_credit`` pulse

@@ -7,7 +7,7 @@
 // Management commands from input 0 reach the register unit, whose replies
 // leave on output 0.
 module marsala_xbar #(
-  parameter int OUTSTANDING = 8
+  parameter int OUTSTANDING = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,

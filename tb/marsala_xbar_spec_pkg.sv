@@ -7,7 +7,7 @@ package marsala_xbar_spec_pkg;
   localparam int SLOTS = 32;
   localparam int REPLY_SLOTS = 1;
   localparam int BEATS = 4;
-  localparam int OUTSTANDING = 8;
+  localparam int OUTSTANDING = 4;
   localparam int GRANT_LATENCY = 4;
   localparam int GRANT_LAG = 2;
   localparam int CREDIT_LAG = 8;
