@@ -124,35 +124,46 @@ scheduling unit at 274.3 to 371.3 ps. The estimates disagree by up to
 110 ps, so insertion against 350 ps and skew against 80 ps are not settled
 until the tree is timed on extracted wires.
 
-Global route on layout-8
-------------------------
+Global route
+------------
 
-The router ran once on layout-8 and its tree, with the reserved tracks, the
-stock layer adjustment of 0.25 and the clock on M6 and M7
-(``make global-route``). It ended with overflow on 69,848 tracks, nearly all
-on the horizontal layers::
+The router ran on layout-8 and on layout-9, each with its tree, the reserved
+tracks, the stock layer adjustment of 0.25 and the clock on M6 and M7
+(``make global-route``). Both ended with overflow, nearly all of it on the
+horizontal layers. The totals by layer of layout-9::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   M2              538766        412956           76.65%             5 /  0 / 18935
-   M3              779669        480501           61.63%             0 /  5 / 1479
-   M4              587609        510032           86.80%             5 /  0 / 20261
-   M5              590083        342356           58.02%             0 /  4 / 1523
-   M6              346807        309099           89.13%             4 /  0 / 26211
-   M7              346986        153640           44.28%             0 /  3 / 1439
+   M2              538695        366768           68.08%             6 /  0 / 12040
+   M3              779669        436840           56.03%             0 /  5 / 621
+   M4              587609        465707           79.25%             5 /  0 / 12873
+   M5              590083        304985           51.69%             0 /  4 / 553
+   M6              346807        278223           80.22%             4 /  0 / 17009
+   M7              346986        131718           37.96%             0 /  2 / 537
+   Total          3189849       1984241           62.20%            15 / 11 / 43633
 
-The router's congestion report (``flow/congestion_bands.py``) puts 26% of
-the overflow in the north band, 36% in the middle and 38% in the south, and
-6% within 1.5 um of the edge between the north and middle bands. By column
-it gathers over the four output units (20 to 60, 100 to 140, 200 to 240 and
-280 to 320 um from the west edge): their 12 um channels take the egress
-pins, the SRAM pin edges and the ends of both chain halves, all east and
-west. The edge named in the design review is therefore not the limit, but
-the east-west wiring at the output units is.
+The router's congestion report, summed by ``flow/congestion_bands.py``:
+
+=====================================  ==========  ==========
+overflow in the congestion report      layout-8    layout-9
+=====================================  ==========  ==========
+total of the final report              69,848      43,633
+north band                             26%         31%
+middle band                            36%         34%
+south band                             38%         35%
+within 1.5 um of the north band edge   6%          6%
+=====================================  ==========  ==========
+
+By column the overflow gathers over the output units. In layout-9 the
+columns of 40 to 60, 100 to 120 and 200 to 240 um from the west edge hold
+82% of it, over outputs 0, 1 and 2. Their 12 um channels take the egress
+pins, the SRAM pin edges and the ends of both chain halves, all running east
+and west. The edge named in the design review is therefore not the limit,
+but the east-west wiring at the output units is. The denser scheduling
+region of layout-9 took a third off the overflow.
 
 Not checked
 -----------
 
-Hold at the fast corner was repaired but not reported, and the tree and the
-global route were not repeated on layout-9. No detailed route, extraction
+Hold at the fast corner was repaired but not reported. No detailed route, extraction
 or sign-off timing was run. The SRAM timing rests on its typical-only view,
 so the SRAM read path figures are estimates.

@@ -14,3 +14,4 @@ layout-8,cts,-118.9,-73328.5,-67.9,,,11616.4,place_scheduling.rst,real
 layout-8,grt,,,,69848,,,place_scheduling.rst,real
 layout-9,place,51.0,0.0,-9.9,,,10516.2,place_scheduling.rst,real
 layout-9,cts,4.2,0.0,8.6,,,11545.6,place_scheduling.rst,real
+layout-9,grt,,,,43633,,,place_scheduling.rst,real
