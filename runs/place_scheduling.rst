@@ -155,11 +155,14 @@ within 1.5 um of the north band edge   6%          6%
 
 By column the overflow gathers over the output units. In layout-9 the
 columns of 40 to 60, 100 to 120 and 200 to 240 um from the west edge hold
-82% of it, over outputs 0, 1 and 2. Their 12 um channels take the egress
-pins, the SRAM pin edges and the ends of both chain halves, all running east
-and west. The edge named in the design review is therefore not the limit,
-but the east-west wiring at the output units is. The denser scheduling
-region of layout-9 took a third off the overflow.
+82% of it, over outputs 0, 1 and 2. At output 2 it sits over the two SRAMs
+themselves (195 to 205 and 215 to 225 um) at every height, and little in
+the channel between them. The SRAM view blocks M1 to M4, so a wire that
+crosses an SRAM column east or west has only M6 there, of which a quarter
+is reserved, over 28 um of the 67.5 um core height. The edge named in the
+design review is therefore not the limit, but the east-west wiring across
+the SRAM columns is. The denser scheduling region of layout-9 took over a
+third off the overflow.
 
 Not checked
 -----------
