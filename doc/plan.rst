@@ -4,8 +4,10 @@ Marsala-XBAR plan
 Marsala-XBAR is a 64-input, four-output crossbar slice with a 32-cell buffer
 behind each output. Ingress spreads 32-byte cells over eight crossbar planes
 of 16 slices each, so the switch chip places this block 128 times. The slice
-is built flat, as the single level ``marsala_xbar``, on ASAP7 at 1.0 GHz, with
-about 50,000 placed standard cells and eight SRAM macros.
+is built flat, as the single level ``marsala_xbar``, on ASAP7 at 1.0 GHz,
+with eight SRAM macros. The plan started from about 50,000 placed standard
+cells. The first real netlist places at about 56,000 before the clock tree
+and about 68,000 after it, and the section Sizes and margins says why.
 
 Each output owns a scheduler that grants an input only against a free slot in
 its buffer, two 64x64 two-port SRAMs that hold the cells, and an egress reader
@@ -23,14 +25,15 @@ The grant reserves a slot in the output's buffer and a four-cycle window on
 the input's data link. The input slice knows the window from the grant it
 forwarded, so it sends each beat, its framing result and a one-hot window
 select down to its mux group. The mux groups of one output form a chain that
-carries the beat to the output unit, whose write stage puts it into the SRAM
-at the slot's address. The egress reader then sends the cell, one cell for
-each egress credit.
+carries the beat to the output unit. Each chain is cut at the centre of the
+row by a register, and the output unit's write stage puts the beat into the
+SRAM at the slot's address. The egress reader then sends the cell, one cell
+for each egress credit.
 
 The table follows one request for output ``o`` on input ``i`` through an empty
 slice. The request is on the pins in cycle t and its grant in cycle g = t+4,
 so the latencies are those of the interface specification: ``GRANT_LATENCY``
-4, ``GRANT_LAG`` 2 and ``CREDIT_LAG`` 8, and the cell leaves from g+10.
+4, ``GRANT_LAG`` 2 and ``CREDIT_LAG`` 8, and the cell leaves from g+11.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +55,7 @@ so the latencies are those of the interface specification: ``GRANT_LATENCY``
    * - t+3
      - scheduling unit
      - Grant register. The grant goes to the slices and the write schedule
-       to the output unit, which takes a slot from its free list.
+       to the output unit.
    * - g = t+4
      - north pins
      - ``gnt_valid[i]`` and ``gnt_port`` (or ``gnt_mgmt``) from the slice's
@@ -62,39 +65,54 @@ so the latencies are those of the interface specification: ``GRANT_LATENCY``
      - the four beats of the cell
    * - g+3 to g+6
      - input slice, mux groups
-     - Beat register, framing check and window select. The AND-OR runs down
-       the chain in the same cycle.
+     - Beat register, framing check and window select. The AND-OR runs along
+       the chain in the same cycle, to the output unit on the near part of
+       the row and to the centre of the row on the far part.
    * - g+4 to g+7
+     - mux group 3 or 4, output unit
+     - Chain registers. The far part is held in ``far_partial_q`` next to
+       the centre and the near part in ``near_partial_q`` at the output
+       unit. The management unit captures a command's beats in these cycles.
+   * - g+5 to g+8
      - output unit
-     - Write register. The SRAM is written at the end of each cycle.
-   * - g+7
-     - output unit
-     - The fourth beat is written. The slot joins the cell order, or the cell
-       is dropped and its slot freed.
+     - Write register, the OR of both parts. The SRAM is written at the end
+       of each cycle.
    * - g+8
-     - north pins, output unit
-     - ``ing_credit[i]`` pulses. The first read address is presented if the
-       output is idle and holds an egress credit.
+     - output unit, north pins
+     - The fourth beat is written. The slot joins the cell order, or the cell
+       is dropped and its slot freed. ``ing_credit[i]`` pulses.
    * - g+9
+     - output unit
+     - The first read address is presented if the output is idle and holds
+       an egress credit.
+   * - g+10
      - output unit
      - Read data arrives about 240 ps after the edge (an estimate, see Timing
        budget), and the egress register loads at the end of the cycle.
-   * - g+10 to g+13
+   * - g+11 to g+14
      - south pins
      - the cell's four beats on ``egr_data[o]``
 
 The credit pulse comes from the slice's own count of its windows, not from the
 output unit, so it is the same for a delivered cell, a dropped cell and a
-management command. The management unit takes its commands straight from
-input slice 0's beat register and captures them in g+4 to g+7, the same
-cycles as a write register.
+management command, and the chain registers did not move it. The management
+unit takes its commands straight from input slice 0's beat register.
 
-A slot is held from the grant decision until the scheduling unit sees it
-returned after the fourth beat has been read, about 15 cycles when the egress
-has credits. At one cell every four cycles, four slots keep an output at its
-full rate, and the other 28 absorb gaps in the egress credits and bursts of
-grants. Slots 0 to 15 live in the first SRAM of the pair and 16 to 31 in the
-second, four words to a slot.
+A slot is taken from the free list in g+3, one cycle before the first beat
+reaches the near part register. It is held from the grant decision in t+2
+until the scheduling unit sees it returned, in the cycle after the fourth beat
+has been read. With egress credits at hand that is 16 cycles, from g-2 to
+g+13, and the slot can be granted again in g+14. At one cell every four
+cycles, four slots keep an output at its full rate, and the other 28 absorb
+gaps in the egress credits and bursts of grants. Slots 0 to 15 live in
+``u_sram_low`` and 16 to 31 in ``u_sram_high``, four words to a slot.
+
+The egress reader starts a cell when the cell order holds one and the output
+holds an egress credit. A cell whose fourth beat is written while the order is
+empty goes straight to the reader, so it leaves 11 cycles after its grant.
+The credit count is decremented when a cell starts. A credit that arrives in
+the same cycle is added after that cell's credit is spent, so it is dropped
+only when the count would still exceed ``EGRESS_CREDITS_MAX`` (63).
 
 Units
 -----
@@ -124,13 +142,14 @@ it holds the only one-cycle loop that spans the whole slice.
    * - ``xbar_mux_group``
      - 8
      - the AND-OR of eight slices' beats and error bits for each output,
-       merged with the partial result of the neighbouring group (no state)
+       merged with the partial result of the neighbouring group. Groups 3
+       and 4 also hold the far part registers of two outputs each.
    * - ``xbar_output_unit``
      - 4
-     - write schedule and write register, free list and cell order in flops,
-       two SRAMs, egress reader and port registers, egress credit register
-       and counter on the free clock, one clock gate. Output 0 also writes
-       the management replies.
+     - write schedule, near part register and write register, free list and
+       cell order in flops, two SRAMs, egress reader and port registers,
+       egress credit register and counter on the free clock, one clock gate.
+       Output 0 also writes the management replies.
    * - ``xbar_mgmt``
      - 1
      - command capture and decode, ``CONTROL``, ``SCRATCH``, ``ERROR_FLAGS``,
@@ -150,12 +169,13 @@ it holds the only one-cycle loop that spans the whole slice.
      - two-flop reset synchronizer, bypassed in test mode
    * - ``marsala_xbar``
      - 1
-     - top level with the ready counter and the ready registers
+     - top level with the chain wiring, the ready counter and the ready
+       registers
 
 Every functional register resets synchronously, because the ASAP7 scan flops
 have no asynchronous reset. Each unit registers its reset once and resets
 from that copy, so all units leave reset in the same cycle. Data registers
-(beats, SRAM write data, egress data) have no reset.
+(beats, chain registers, SRAM write data, egress data) have no reset.
 
 Scheduling
 ----------
@@ -206,6 +226,10 @@ and C can claim input i in turn, and a third output A, which finds i claimed
 rather than busy, passes over it forever. This needs three outputs, so the
 pipeline model has three.
 
+Claims placed in the same cycle on one input are ordered by target, the
+lower-numbered one being the older. Ages are kept only between claims on the
+same input.
+
 Conflicts
 ~~~~~~~~~
 
@@ -243,6 +267,57 @@ dropped and flagged, unless a grant for the same pair is decided in the same
 cycle, which is counted first. The management target has a single pending bit
 and room for one command.
 
+What the models confirmed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two Murphi models (Verification, below) were written from these rules
+before the scheduling unit's RTL. Both found no error at their sizes, which
+confirms the following rules there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - rule
+     - model
+     - check
+   * - A slot is reserved when a claim is placed, and a disable drops the
+       claim and returns its slot (R2-1).
+     - scheduling pipeline, with output 1 changing its enable and returning
+       its slots at any time
+     - slots, claims and credits add up on every output
+   * - A claim is also placed on a choice that another target has claimed
+       (R2-3), and claims are served oldest first.
+     - scheduling pipeline, three outputs
+     - the wait of the watched request stays within its bound
+   * - No input and no output is granted twice in four cycles, and no output
+       grants beyond its slots. A claim stands only on a pending request.
+     - scheduling pipeline
+     - invariants
+   * - One ``ing_credit`` for every granted window, also for a dropped cell
+       (R2-4).
+     - messages
+     - ingress windows match the windows in the slice and the credits in
+       flight
+   * - Replies ignore the output enable and have a slot of their own, so a
+       disable and a re-enable of an output by two commands always complete
+       (DR-3).
+     - messages
+     - no deadlock, reply slot credit conserved
+   * - Each slot has one owner, and the cells of one input leave each output
+       in grant order with their own data.
+     - messages
+     - slot ownership, data and order
+
+The pipeline model bounds the wait at 38 cycles at its size. With a bound of
+37 it gives a trace of 48 cycles, in which outputs 1 and 2 take input 1 in
+turn, each through a claim placed while the other served it, while output 0
+holds a claim on input 0 and its pointer comes back to input 0 first. The
+wait is long but bounded, so no rule changed. With the claims taken out, the
+same model finds the starvation of DR-4. The bound of 600 cycles that the
+interface specification states for the full slice is asserted by the bench,
+not derived from the model.
+
 Management unit
 ---------------
 
@@ -253,6 +328,12 @@ the claims and the conflict resolution like the four outputs, so nothing ever
 competes with a grant window on input 0's data link. The command's beats go
 from slice 0's beat register straight to the unit.
 
+The ingress may send the next ``req_mgmt`` from the cycle in which
+``gnt_mgmt`` of the previous one is on the pins. One sent earlier finds the
+pending bit still set, so it is dropped and sets ``ERROR_FLAGS.MGMT_REQUEST``.
+A request that arrives while the unit still holds the previous command is
+kept, and granted once the unit is free.
+
 A command with a framing error is dropped and counted in ``MGMT_DROPS``. Any
 other command is executed in the cycle after its fourth beat, and the unit
 then asks the scheduling unit for a reply window on output 0. Output unit 0
@@ -261,6 +342,11 @@ last beat is written, the unit is free and the scheduling unit may grant the
 next command. The counters take one-cycle events from the output units, the
 scheduling unit and the slices. The command, reply and register formats are
 in the interface specification, section Management.
+
+The unit decodes only the opcode, tag and address of beat 0 and the write
+data of beat 1. Every other bit of a command is ignored. When a command has
+several faults, its status reports an unknown opcode first, then an unknown
+address, then a write to a read-only register.
 
 The management credit on ``ing_credit[0]`` follows the same ``CREDIT_LAG``
 as a data credit. Grants on one input are at least four cycles apart, so a
@@ -298,7 +384,7 @@ Clocks, reset and modes
      - 0
      - 0
      - ``clk`` drives the tree, the reset synchronizer is in use and
-       ``scan_out`` is low
+       ``scan_out`` has no meaning
    * - ``shift``
      - 1
      - 1
@@ -345,25 +431,32 @@ the shortest length.
      - earliest cycle with ready at 1, a transfer in it is accepted
      - may send again
 
-A transfer that a neighbour sent before it acted reaches the slice's input
-registers at most ``NEIGHBOUR_RESPONSE`` plus two register stages on each
-side after the fall, eight cycles. Ready stays low for at least the two reset
-edges and the ``READY_DELAY`` cycles, ten cycles, so such a transfer is
-discarded with two cycles to spare. What a reset of the slice alone does to
-traffic in flight is stated in the interface specification, section Reset and
-ready.
+A transfer that a neighbour launched before it acted reaches the slice's
+logic at most seven cycles after the fall: one register stage in the
+neighbour, the ``NEIGHBOUR_RESPONSE`` cycles, its output register and the
+slice's input register. Ready stays low for at least the two reset edges and
+the ``READY_DELAY`` cycles, ten cycles, so such a transfer is discarded with
+three cycles to spare. What a reset of the slice alone does to traffic in
+flight is stated in the interface specification, section Reset and ready.
 
 Output clock gate
 ~~~~~~~~~~~~~~~~~
 
-Each output unit has one clock gate. Its enable is forced on during reset,
-opens one cycle ahead of a granted write (the write schedule gives five
-cycles of notice), and stays on while a write, a stored cell or an egress cell
-is in progress, until the cycle after the last egress beat has cleared the
-port registers. The ``egr_credit`` register and the egress credit counter run
-on the free clock, so credits that arrive while the output is idle are kept.
-The output enable bit does not drive the gate, and its test enable is
-``scan_en``.
+Each output unit has one clock gate. Its enable is forced on during reset and
+rises with the write schedule, which reaches the unit in g-1, five cycles
+before the first beat is in the near part register. It stays on while a
+write, a stored cell or an egress cell is in progress, until the cycle after
+the last egress beat has cleared the port registers. The ``egr_credit``
+register, the egress credit counter and the register that takes the write
+schedule run on the free clock, so credits that arrive while the output is
+idle are kept. The output enable bit does not drive the gate, and its test
+enable is ``scan_en``.
+
+Every term of the enable comes from a register of the unit itself. The gates
+sit near the root of their branches, and on the trial trees their clock pins
+see the edge about 160 ps before the registers that drive the enable, which
+takes about 140 ps from any path into the enable (Trial clock tree on the
+placed netlist, in the run records).
 
 These rules come from DR-1. After reset every buffer is empty and every gate
 off, so an egress that advertised its credits then would have lost them all,
@@ -375,12 +468,19 @@ Test and scan
 ~~~~~~~~~~~~~
 
 Every flip-flop is on a scan chain except the two of the reset synchronizer.
-There are 32 chains of at most 600 flip-flops each, from ``scan_in[k]`` to
-``scan_out[k]``, stitched by location after the first global placement. No
-chain ends on a synchronizer stage, and ``scan_en`` is buffered as a tree. We
-expect about 10,500 flip-flops (about 6,400 in the input slices, 1,700 in the
-scheduling unit, 1,800 in the output units and 600 in the management unit),
-so a chain holds about 330 on average, well under the limit.
+The layout swaps every flip-flop for its scan twin (SDFHx1 to SDFHx3) after
+the floorplan and ties ``scan_en`` to every SE pin. After global placement it
+stitches 32 chains by location. Chain k takes the k-th horizontal strip of
+flops from the south, runs east through the strip's lower half and back west
+through its upper half, so that ``scan_in[k]`` and ``scan_out[k]`` both sit
+on the west edge beside the strip. Each ``scan_out`` pin has a buffer of its
+own. The chain order is written to ``scan_chains.txt`` in the flow's results.
+
+The plan expected about 10,500 flip-flops. The netlist of layout-9 has
+10,939, so a chain holds about 342, well under the limit of 600. ASAP7 scan
+flops have only an inverted output, so whether a chain delivers its bits
+inverted depends on what lies on it, and the scan shift check finds each
+chain's length and polarity from the stitched netlist.
 
 The SRAM wrapper blocks reads and writes while ``scan_en`` is 1, so shifting
 never disturbs the buffers. The platform's simulation model of
@@ -393,9 +493,11 @@ Floorplan
 
 The outline is about 5:1, wide east to west, with a neighbour on each long
 side. The ingress column is on the north edge and the egress column on the
-south, and clocks, reset and scan enter on the west edge. The core is near
-330 x 66 um (the derivation is in Sizes and margins below), and it is fixed
-at RTL freeze from the measured cell area.
+south, and clocks, reset and scan enter on the west edge. The outline script
+sizes the core from the synthesized netlist at 46% utilization. For the
+netlist of layout-9 that gave 335.5 x 67.5 um, inside a die of 339.8 x
+71.8 um. The core is fixed at RTL freeze from the measured cell area, which
+has not happened yet.
 
 .. list-table::
    :header-rows: 1
@@ -405,61 +507,88 @@ at RTL freeze from the measured cell area.
      - height
      - contents
    * - north
-     - about 16 um
-     - the 64 input slices, input 0 at the west end, each about 5 um wide
-       under its own pins
+     - 16 um
+     - the 64 input slices in a region of their own, input 0 at the west end,
+       each about 5.2 um wide under its own pins
    * - middle
-     - about 20 um
+     - 19.5 um
      - the eight mux groups and the four output chains running east and
-       west, the management unit at the west end
+       west, the management unit at the west end, and the wide part of the
+       scheduling unit's region
    * - south
-     - about 30 um
+     - 32 um
      - the four output units with their SRAM pairs flush with the south core
-       edge, and the scheduling unit between the pairs of outputs 1 and 2,
-       reaching up into the middle band
+       edge, and the scheduling unit between the pairs of outputs 1 and 2
 
 Output ``o`` is centred at x = (2o+1)W/8, on the boundary between mux groups
 2o and 2o+1. Each SRAM stands upright (8.36 x 28 um, pins on one long edge on
-M4). The west SRAM of a pair is mirrored, so both pin edges face a channel of
-12 um that holds the write stage and the egress reader. A pair is 28.7 um
-wide. Each output collects its west half through a chain running east and its
-east half through a chain running west, and ORs the two at its centre.
+M4). The west SRAM of a pair (``u_sram_high``) is mirrored, so both pin edges
+face a channel of 12 um that holds the write stage and the egress reader. A
+pair is 28.7 um wide, and each SRAM is placed on the site grid.
+
+Each output gathers the half of the row that holds it, its near part, from
+both sides, and the other half, its far part, through a chain that runs
+towards the centre of the row and is registered there. Chains start afresh at
+groups 0 and 4 running east and at groups 3 and 7 running west, so no chain
+path crosses more than four mux groups.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 22 26 26
+   :widths: 9 13 17 17 17 27
 
    * - output
-     - centre (W = 330 um)
+     - centre (W = 335.5 um)
      - SRAM pair
-     - chain running east
-     - chain running west
+     - near part, running east
+     - near part, running west
+     - far part, and the group that registers it
    * - 0
-     - 41.3 um
-     - 26.9 to 55.6 um
+     - 41.9 um
+     - 27.6 to 56.3 um
      - group 0
-     - groups 7 to 1
+     - groups 3 to 1
+     - groups 7 to 4, group 4
    * - 1
-     - 123.8 um
-     - 109.4 to 138.1 um
+     - 125.8 um
+     - 111.5 to 140.2 um
      - groups 0 to 2
-     - groups 7 to 3
+     - group 3
+     - groups 7 to 4, group 4
    * - 2
-     - 206.3 um
-     - 191.9 to 220.6 um
-     - groups 0 to 4
+     - 209.7 um
+     - 195.3 to 224.0 um
+     - group 4
      - groups 7 to 5
+     - groups 0 to 3, group 3
    * - 3
-     - 288.8 um
-     - 274.4 to 303.1 um
-     - groups 0 to 6
+     - 293.6 um
+     - 279.2 to 307.9 um
+     - groups 4 to 6
      - group 7
+     - groups 0 to 3, group 3
 
-The scheduling unit sits in the 54 um gap between the pairs of outputs 1 and
-2, at the middle of the row, so its requests and grants travel at most about
-165 um east or west. Placed in the middle band next to the chains, it would
-spread over 160 to 250 um and add 100 to 200 ps of wire to its one-cycle
-loop (DR-7).
+Placement regions keep the units where the data flow wants them. The slices
+have the north band. Each output unit has a region over its SRAM pair, 32 um
+high, reaching 10 um beyond the pair and 2 um on the side of the scheduling
+unit. A unit's members are the cells named by it and the unnamed gates whose
+nets reach that unit alone, found in three rounds over the nets of up to 32
+pins. In a first try with the named cells alone, the placer kept the units'
+unnamed gates out of the regions, and the placed WNS fell to -306.6 ps
+(Placement trials: regions for the output units and the scheduling unit, in
+the run records).
+
+The scheduling unit sits at the middle of the row, so its requests and
+grants travel at most about 170 um east or west. Its region is a T. The stem
+fills the 51.1 um between the pairs of outputs 1 and 2, 2 um inside them,
+from the south edge up to the north band. Where that cannot hold the unit's
+cells at a density of 0.75 (``SCHED_DENSITY``), the region widens in the
+middle band over the two pairs, to 109 um in layout-9. The unit turned out
+more than twice the planned size (Sizes and margins), and at the flow's
+density of 0.60 the bar was 157 um wide and the loop missed by 113 ps even
+with setup repair on the placement (layout-8). At 0.75 the loop meets its
+cycle, at +51.0 ps at placement and +4.2 ps after the trial tree, with 25 to
+30 gate levels and 250 to 390 um of wire on its worst paths (layout-9,
+placement parasitics, DR-7).
 
 No row between a macro and the core edge is shorter than 14 um, because
 shorter rows beside a macro get no well taps from the tap insertion. The rows
@@ -480,7 +609,7 @@ buffers, which the channel provides.
      - M5, with M3 where M5 is full
      - One group of 74 per input, above its own slice, input 0 at the west
        end. ``req_mgmt`` and ``gnt_mgmt`` join input 0's group and
-       ``ing_ready`` sits at the middle.
+       ``ing_ready`` that of input 32, at the middle.
    * - south
      - 274
      - M5, with M3 where M5 is full
@@ -489,10 +618,12 @@ buffers, which the channel provides.
    * - west
      - 69
      - M4
-     - Clocks, reset, ``test_mode`` and ``scan_en`` at the middle, each
-       chain's ``scan_in`` and ``scan_out`` beside its part of the block
+     - ``test_mode``, ``rst_n``, ``clk``, ``scan_clk`` and ``scan_en`` at
+       the middle, four tracks apart, and each chain's ``scan_in`` and
+       ``scan_out`` beside its strip
 
-The pin order is written out for both neighbours.
+The pin order is written out for both neighbours by ``make pin-order``, from
+the floorplan. The integration notes describe the file.
 
 Layers, rules and power
 -----------------------
@@ -524,15 +655,15 @@ Layers, rules and power
    * - M5
      - vertical
      - 48 nm
-     - signals, north and south pins, power straps over the SRAMs
+     - signals, north and south pins, power straps
    * - M6
      - horizontal
      - 64 nm
-     - signals, clock trunk, one track in four reserved
+     - signals, clock, one track in four reserved
    * - M7
      - vertical
      - 64 nm
-     - signals, clock tree, one track in four reserved
+     - signals, clock, one track in four reserved
    * - M8, M9
      - horizontal, vertical
      - 80 nm
@@ -543,21 +674,37 @@ only tighten it. Clock nets above the last buffer level route on M6 and M7
 only. Cells with five or more signal pins (scan flops, AO22, AOI22, NAND4 and
 others) get one site of padding on each side. One track in four on M6 and M7
 is blocked over the whole outline for the chip's grant and telemetry routes
-across the slice stack. A script reports each rule, and the result must be
-zero exceptions.
+across the slice stack. These are the first track of each layer's grid and
+every fourth after it, about 280 of the 1,122 M6 tracks across the die and
+1,330 of the 5,310 M7 tracks along it. A script reports each rule, and the
+result must be zero exceptions.
 
-Power is a mesh of M8 and M9 straps over the M1 and M2 rails, joined by
-stacked vias placed clear of the reserved tracks. M5 straps over each SRAM
-join its M4 power pins to the mesh. The static drop must stay within 3% per
-rail, with each SRAM taken as 2.5 mW (20 mW for the eight). The slice is flat,
-so the whole 3% is its own, measured from its M9 pins.
+Power is a mesh of M8 and M9 straps over the M1 and M2 rails, with M5 straps
+in between. The M5 straps come in pairs every 21 periods of the M7
+reservation (5.376 um), and the 1.6 um M8 straps in pairs every 24 periods
+of the M6 reservation (6.144 um). Strap pitches and spacings are whole
+multiples of four tracks, and the stacks from M5 to M8 cross M6 and M7 in
+one cut midway between two reserved tracks, so every reserved track stays
+empty. The 1.6 um M9 straps are every 10.752 um and carry the block's power
+pins. The M5 straps that cross each SRAM join its M4 power pins. The kit
+gives M8 and M9 no resistance, so the wire values give them one for the drop
+analysis.
+
+The static drop must stay within 3% per rail, with each SRAM taken as
+2.5 mW (20 mW for the eight). The slice has no inner levels, so the whole
+3% is its own, measured from its M9 pins. On the chip the drop of the chip's
+own grid to these pins adds to it, and the integration notes say how that is
+to be shared. The drop has not been analysed yet.
 
 Timing budget
 -------------
 
 Setup is checked at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty, and
 hold there and at FF with 8 ps. Port budgets count from the mean clock
-arrival at the port registers (``at_mean_arrival`` in the SDC).
+arrival at the port registers (``at_mean_arrival`` in the SDC). Every port
+register sits at its pin and drives or takes the pin directly, behind at
+most the ready qualification and, for beats, the framing check, so the flow
+adds no port buffers.
 
 .. list-table::
    :header-rows: 1
@@ -579,39 +726,60 @@ arrival at the port registers (``at_mean_arrival`` in the SDC).
      - 1000 - 400 - 30 = 570 ps
    * - slice request register to scheduling unit input register, and grant
        register back to the slices
-     - one cycle each, up to about 165 um east or west and 40 um south
+     - one cycle each, up to about 170 um east or west and 40 um south
    * - scheduling unit input register to grant register
      - one cycle for counter update, 64-way round robin, claims, conflict
-       resolution, slot check and pointer update, about 23 gate levels
-   * - slice beat register through a chain to the write register
-     - one cycle, up to 290 um east or west and 40 um south, about eight
-       gates
+       resolution, slot check and pointer update, 25 to 30 gate levels on
+       the worst placed paths
+   * - slice beat register along the near part of a chain to the near part
+       register, or along the far part to the centre register
+     - one cycle, at most four mux groups, about 170 um east or west and
+       40 um south
+   * - centre register to the write register
+     - one cycle, up to about 170 um east or west
    * - SRAM read to egress register
      - 218 ps access from the typical-only view plus 10% derate, 240 ps
        (an estimate)
    * - clock
      - insertion at most 350 ps, skew at most 80 ps
 
-If placed timing misses on the chains, every chain gets a register at the
-centre of the row and the near side gets a matching one, so that every input
-keeps the same latency. The interface latencies do not change, because
-``CREDIT_LAG`` comes from the slice's own window count and the egress latency
-is a lower bound.
+Chain registers
+~~~~~~~~~~~~~~~
+
+The plan first kept each chain in one cycle, from the slice's beat register
+to the write register, with a register at the centre of the row as the
+fallback if placed timing missed. It missed. On the netlist with the
+placeholder scheduling unit, the worst chain path into output 1's write
+register was -5.5 ps at placement once the output units had their regions
+(layout-4). With the slices also held in the north band, so that the chains
+carried the full distance from the north edge, it missed by 91.3 ps after the
+trial tree (layout-5). That path ran from a select register with a fanout of
+30 through an AND-OR stage in each of six mux groups, 10 gates in all, and
+the output unit's gated clock arrived 33 ps before the slice's.
+
+So every chain is now cut at the centre of the row. The far part is
+registered in the mux group next to the centre, group 4 for outputs 0 and 1
+and group 3 for outputs 2 and 3 (``far_partial_q``). The near part is
+registered at the output unit (``near_partial_q``), so every beat passes
+exactly one chain register and every input keeps the same latency. The two
+registers add 525 flip-flops. The write register now holds beat k in g+5+k,
+the fourth beat is written in g+8, the earliest read is in g+9 and the cell
+leaves in g+11 to g+14. ``CREDIT_LAG`` did not change, because it comes from
+the slice's own window count. The earliest egress in the interface
+specification moved from 10 to 11 cycles after the grant, and its table of
+normal operation from t+14 to t+15. On the first real netlist every chain
+path meets at placement (layout-9).
 
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the middle of the west edge. The root drives an M6 trunk
-to the centre of the block, which feeds a balanced M6 and M7 tree to 16 taps,
-one over each group of four input slices and their part of the middle and
-south bands. The leaf trees are at most two levels below a tap. Each SRAM
-clock pin is 25 fF, as much as about 50 flip-flops, so each SRAM gets its own
-driver, balanced with the register tree after the tree is built.
-
-Every sink is about 320 um of wire from the pin, so the 350 ps insertion has
-little margin (DR-8). The tree is estimated with the M6 and M7 wire values,
-not the platform's default clock wire, which would give about 250 ps for the
-wire alone.
+The plan is an M6 trunk from the middle of the west edge to the centre of
+the block, feeding a balanced M6 and M7 tree to 16 taps, one over each group
+of four input slices and their part of the middle and south bands, with leaf
+trees at most two levels below a tap. Every sink is about 320 um of wire from
+the pin, so the 350 ps insertion has little margin (DR-8). The tree is
+estimated with the M6 and M7 wire values, not the platform's default clock
+wire, which would give about 250 ps for the wire alone.
 
 .. list-table::
    :header-rows: 1
@@ -628,8 +796,45 @@ wire alone.
    * - total, against 350 ps
      - 325 to 375 ps
 
-A trial tree on the first placed netlist measures insertion and skew before
-the outline is frozen.
+The trunk and taps are not built yet. The trial trees so far are the flow's
+own tree builder, with clock nets above the leaf buffers on M6 and M7. Each
+SRAM clock pin is 25 fF, as much as about 50 flip-flops, so the SRAM clock
+pins are taken off the clock nets before the tree. After it each SRAM gets
+its own driver beside its pins, fed from the net above the nearest leaf
+buffer of its output's gated tree, and sized from BUFx4 to BUFx12f to bring
+its arrival nearest the mean of those registers. In layout-9 every SRAM got a
+``BUFx12f``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - trial tree of layout-9, placement parasitics
+     - insertion
+     - skew
+     - SRAM clock pins
+   * - SS, no SDC
+     - 239.2 ps
+     - 71.0 ps
+     - 188.4 to 194.1 ps
+   * - SS, functional SDC
+     - 258.1 ps
+     - 77.9 ps
+     -
+   * - FF, no SDC
+     - 137.8 ps
+     - 37.6 ps
+     - 109.5 to 113.2 ps
+   * - FF, functional SDC
+     - 148.1 ps
+     - 41.3 ps
+     -
+
+These come from the project's tree check, with the clock wires at the M6
+values. The flow's own report, which takes the mean of M6 and M7 and the
+router's estimate, gives 253.1 to 371.3 ps at SS, a spread of 118.2 ps. The
+two disagree by up to 110 ps, so insertion and skew are not settled until the
+tree is timed on extracted wires.
 
 Sizes and margins
 -----------------
@@ -637,7 +842,7 @@ Sizes and margins
 Outline
 ~~~~~~~
 
-The first estimate is 50,000 cells at about 0.16 um2 each with padding, plus
+The first estimate was 50,000 cells at about 0.16 um2 each with padding, plus
 eight SRAMs of 8.36 x 28 = 234 um2, at 46% utilization.
 
 =========================================  ==================
@@ -649,10 +854,32 @@ height at 5:1, sqrt(21,460 / 5)            65.5 um
 width, 5 x 65.5                            327.6 um
 =========================================  ==================
 
-This gives a core near 330 x 66 um, which the three bands (16 + 20 + 30 um)
-fill. The south band is set by the 28 um SRAMs. The outline script computes
-the same figure from the synthesized netlist, counting every flip-flop as its
-scan twin and adding the padding of every cell that gets it.
+This gave a core near 330 x 66 um. The outline script computes the same
+figure from the synthesized netlist, counting every flip-flop as its scan
+twin and adding the padding of every cell that gets it, and rounds the height
+to whole pairs of rows. For the netlist of layout-9 it gave 335.5 x 67.5 um
+(22,646 um2), and the placed design used 46.4% of it. The three bands
+(16 + 19.5 + 32 um) fill the height, and the south band is set by the 28 um
+SRAMs.
+
+Cell count
+~~~~~~~~~~
+
+The first synthesis, of the RTL with the first version of the scheduling unit
+and before the chain registers, gave 46,955 cells (46,947 standard cells and
+the eight SRAMs) with 10,345 flip-flops, 8,613 um2, 89% LVT and 11% SLVT.
+With the chain registers the netlist of the placement runs has 47,092 cells
+and 10,939 registers (8,704 um2). Placed, layout-9 has 56,217 logic cells,
+and 68,026 after the trial tree, of which 10,962 are hold cells and 8,365 of
+those are on paths from input ports.
+
+The planned size is corrected to about 56,000 placed cells before the clock
+tree and hold repair. Two things make the difference. The scheduling unit
+holds 2,653 flip-flops and, with the gates whose nets reach it alone, 19,647
+cells and 2,819 um2 with padding, against the 1,700 flip-flops, 8,700 cells
+and 1,350 um2 of the plan. And hold repair at the input ports adds about
+8,400 cells after the tree. The design is neither padded nor cut to reach
+the old figure.
 
 Routing across a vertical cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -660,11 +887,21 @@ Routing across a vertical cut
 Each chain crosses any vertical cut at most once for each output, so at most
 4 x 65 = 260 chain bits run east and west at any point. Near the centre, the
 requests (about 100 bits) and grants (about 90 bits) of the inputs on one
-side join them, about 450 bits in all. The 66 um height holds 1,375 M4 tracks
-and 1,031 M6 tracks, of which 773 are left after the reservation of one in
-four, so the cut has 2,148 tracks and the crossing takes about 21% of them.
-Held to the 20 um middle band (417 M4 and 234 M6 tracks), the chains alone
+side join them, about 450 bits in all. The plan counted 1,375 M4 tracks and
+773 unreserved M6 tracks over the 66 um height, 2,148 in all, so the crossing
+would take about 21% of them. Held to the 20 um middle band, the chains alone
 would take 40%.
+
+That count is wrong at an SRAM column. The SRAM view blocks M1 to M4, so over
+the 28 um of an SRAM a wire crossing east or west has only M6, of which a
+quarter is reserved. The global route of layout-9 ended with overflow on
+43,633 tracks, nearly all on M2 (12,040), M4 (12,873) and M6 (17,009). The
+columns from 40 to 60, 100 to 120 and 200 to 240 um from the west edge, over
+outputs 0, 1 and 2, hold 82% of it, and at output 2 it sits over the two
+SRAMs at every height and little in the channel between them. Only about 6%
+lies within 1.5 um of the north band edge. So the band edge of DR-6 is not
+the limit, but the east-west wiring across the SRAM columns is. This is the
+state of layout-9, and the routing work on it is in progress.
 
 Wires from a slice
 ~~~~~~~~~~~~~~~~~~
@@ -680,22 +917,26 @@ done in the mux groups.
 Input hold
 ~~~~~~~~~~
 
-The SDC sets the minimum input delay of every port to 0 ps. The neighbour's
-own launch at FF is about 44 ps (a DFFHQNx1 at 28 ps and a BUFx4 at 16 ps),
-but nothing is known of the ingress and egress columns' launch skew and OCV
-against this block's mean arrival. A neighbour register clocked 20 ps early
-would already bring its data at 24 ps, and a path closed against 50 ps would
-fail hold on the chip while passing at block sign-off (R2-5).
+The SDC sets the minimum input delay of every port to 0 ps, below the 50 ps
+that the specification's limits permit. The neighbour's own launch at FF is
+about 44 ps (a DFFHQNx1 at 28 ps and a BUFx4 at 16 ps), but nothing is known
+of the ingress and egress columns' launch skew and OCV against this block's
+mean arrival. A neighbour register clocked 20 ps early would already bring
+its data at 24 ps, and a path closed against 50 ps would fail hold on the
+chip while passing at block sign-off (R2-5).
 
 With 0 ps, hold at a port register needs that register's offset from the
-mean arrival, its hold time and the 8 ps uncertainty. We allow up to two hold
-buffers (HB1xp67, 0.058 um2) on each of the 4,481 north input bits, about
-520 um2, and count them in the north band. The band is 330 x 16 = 5,280 um2.
-Its 4,738 port registers take about 1,870 um2 as padded scan flops, the rest
-of the slices about 900 um2, and the hold buffers bring it to about 62%,
-against 46% for the whole outline. The band is therefore the first place to
-look in the placement density map, and its edge with the middle band may move
-by a few microns at the first placement.
+mean arrival, its hold time and the 8 ps uncertainty, and in a hold check the
+5% OCV on some 300 ps of latency comes on top. We allow up to two hold
+buffers (HB1xp67, 0.058 um2) on each of the 4,481 north input bits, 8,962
+cells and about 520 um2, and count them in the north band. The trial tree of
+layout-9 needed 8,365 hold cells on paths from input ports, inside that
+allowance. The band is 335.5 x 16 = 5,368 um2. Its 4,738 port registers take
+about 1,870 um2 as padded scan flops, the rest of the slices about 900 um2,
+and the hold buffers bring it to about 62%, against 46% for the whole
+outline. The band is therefore the first place to look in the placement
+density map. Hold at FF was repaired on the trial tree but not reported, and
+hold in sign-off timing has not been run.
 
 Ingress credits
 ~~~~~~~~~~~~~~~
@@ -712,42 +953,65 @@ for their credit.
 Outstanding requests
 ~~~~~~~~~~~~~~~~~~~~
 
-``OUTSTANDING``, the requests tracked per input and output, is planned at 8
+``OUTSTANDING``, the requests tracked per input and output, was planned at 8
 and may be set between 4 and 12 after the first synthesis, to bring the cell
 count nearest the planned 50,000. It only changes the 256 request counters
-between three bits (4 to 7) and four bits (8 to 12), and that step of 256
-flip-flops with their adders and compares is about 1% of the cells. If the
-count is still far from 50,000, the planned size is corrected, and the design
-is neither padded nor cut. The ingress obeys the same limit, so the value is
-frozen with the interface.
+between three bits (4 to 7) and four bits (8 to 12), which was estimated at
+about 1% of the cells. The first placements at 8 gave about 56,000 cells, so
+``OUTSTANDING`` is set to 4, the value nearest 50,000. Every bench run passes
+with it, and the workload still sustains 100%. The cell counts above were
+measured at 8, and the count at 4 will be entered when a placement of it is
+recorded. The ingress obeys the same limit, so the value is frozen with the
+interface.
 
 Planned and measured
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures below are entered as the runs that measure them are made.
-
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 30 42
 
    * - figure
      - planned
      - measured
-   * - placed standard cells
-     - about 50,000
-     - first synthesis not run yet
+   * - standard cells
+     - about 50,000 placed
+     - 46,947 at the first synthesis, 47,092 with the chain registers,
+       56,217 placed and 68,026 after the trial tree (layout-9)
+   * - flip-flops
+     - about 10,500
+     - 10,345 at the first synthesis, 10,939 with the chain registers
+   * - scheduling unit
+     - 1,700 flip-flops, 8,700 cells, 1,350 um2
+     - 2,653 flip-flops, 19,647 cells, 2,819 um2 with padding
    * - ``OUTSTANDING``
      - 8 (4 to 12)
-     - set after the first synthesis
+     - 4
    * - core outline
      - near 330 x 66 um
-     - frozen at RTL freeze
+     - 335.5 x 67.5 um (layout-9), frozen at RTL freeze
+   * - SLVT share
+     - at most 32%
+     - 11% at the first synthesis, 17.6% placed and 12.6% after the trial
+       tree (layout-9)
+   * - scheduling loop at SS
+     - one cycle
+     - +51.0 ps placed, +4.2 ps after the trial tree (layout-9)
    * - clock insertion
      - at most 350 ps (estimate 325 to 375 ps)
-     - trial tree not built yet
+     - 239.2 ps, 258.1 ps with the functional SDC (layout-9 trial tree)
    * - clock skew
      - at most 80 ps
-     - trial tree not built yet
+     - 71.0 ps, 77.9 ps with the functional SDC (layout-9 trial tree)
+   * - hold cells on input port paths
+     - up to 8,962
+     - 8,365 (layout-9 trial tree)
+   * - global route overflow
+     - none
+     - 43,633 tracks (layout-9)
+   * - sustained throughput
+     - at least 94%
+     - 100% (``test=workload``)
 
 Verification
 ------------
@@ -756,6 +1020,7 @@ The interface specification and a reference model in SystemVerilog come
 before the RTL. The self-checking testbench is written from the
 specification by someone other than the RTL's author, and uses the reference
 model as its scoreboard. Its runs are short enough to run together in CI.
+Every run passes on the RTL with ``OUTSTANDING`` at 4.
 
 .. list-table::
    :header-rows: 1
@@ -769,52 +1034,93 @@ model as its scoreboard. Its runs are short enough to run together in CI.
        four cycles over the measured window in percent, which must reach 94.
        It reuses every slot and gives the activity for power.
    * - ``test=hotspot``
-     - many inputs on one output
+     - many inputs on one output, with round-robin order checked over all
+       inputs and over sparse sets of requesters
    * - ``test=backpressure``
      - egress credits withheld and given in bursts, and credits advertised
        while the slice is idle after reset
    * - ``test=registers``
-     - read and write of every register, replies in order with data, output
-       0 disabled and re-enabled by management
+     - read and write of every register, every status code, replies in
+       order with data, a data and a management request from input 0 in one
+       cycle
    * - ``test=errors``
      - every protocol error of ``ERROR_FLAGS``, framing errors on data and
-       commands with their credits
+       commands with their credits, an overflow on every request pair
    * - ``test=disable``
-     - disable and enable of each output in traffic, with every slot free and
-       every credit returned at the end
+     - disable and enable of each output in traffic, output 0 full and then
+       disabled and re-enabled by management, with every slot free and every
+       credit returned at the end
    * - ``test=reset``
      - the reset at its minimum length in mid-traffic from a random start,
-       neighbours that take the full ``NEIGHBOUR_RESPONSE``, and an access
-       in the first cycle with ready at 1
+       in each beat of an egress cell and of a data window, neighbours that
+       take the full ``NEIGHBOUR_RESPONSE``, and an access in the first
+       cycle with ready at 1
    * - ``test=fairness``
-     - the starvation patterns of DR-4 and R2-3, with an assertion on the
-       600-cycle bound
+     - the starvation patterns of DR-4 and R2-3, a full output that holds a
+       claim past the bound (R2-1), an input shared by two outputs, with an
+       assertion on the 600-cycle bound
+   * - ``test=testmode``
+     - the slice clocked from ``scan_clk`` at 10 ns with the reset
+       synchronizer bypassed, with traffic and a reset
 
-The request, grant, slot and credit protocol is model-checked in Murphi
-before the scheduling unit's RTL is written. ``make model`` runs both models
-outside CI. Each counterexample becomes a bench test. Their results, run times
-and what each leaves out are entered in the last column when they have run.
+The request, grant, slot and credit protocol was model-checked in Murphi
+before the scheduling unit's RTL was written. ``make model`` runs both models
+outside CI, each with a limit of five minutes. Both found no error. The times
+are with eight threads on the shared build machine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 24 32 20
+   :widths: 20 30 30 20
 
    * - model
      - size
      - checks
      - result
    * - ``model/protocol.m``
-     - two inputs, two outputs, two slots, ``OUTSTANDING`` of one or two
+     - two inputs, two outputs, two slots (output 0: one data and one
+       reply), ``OUTSTANDING`` of 2, three data cells, two commands that
+       disable and enable one output, at most one bad cell, egress room of
+       one cell
      - A message that a state does not expect is an error. The model checks
-       slot ownership, data and order per input and output, credit
-       conservation on the three links and deadlock.
-     - not run yet
+       slot ownership, data and order per input and output, conservation of
+       requests, windows against ``ing_credit``, egress credits and slot
+       credits, and deadlock.
+     - 5,296,209 states, 26.4 M rules, 67 s
    * - ``model/sched_pipeline.m``
-     - three outputs and two inputs, cycle by cycle
+     - two inputs, three outputs and the management target, ``OUTSTANDING``
+       of 1, two data slots per output, one clock cycle per rule
      - The model holds the scheduling unit's tables, busy check, claims with
-       slot reservation, conflicts, reply priority and disable, and checks
-       the bounded wait.
-     - not run yet
+       slot reservation and ages, conflicts, reply priority and disable, and
+       bounds the wait of one request at 38 cycles.
+     - 9,202,962 states, 58.8 M rules, 243 s
+
+The writer of the models had to decide several things that the plan left
+open. In the message model every message is a step of its own, so every
+order of arrival is explored. Its workload is finite, so a state with no step
+left but the finished one is a deadlock, and the deadlock check covers
+liveness. It frees a slot and returns its credit to the scheduler in one
+step. In the pipeline model the requests of a cycle are the input register
+and count as pending in that cycle, which is the only bypass, and slot
+returns and enable changes fall between two clock edges. The wait counter
+counts the cycles in which the watched request is pending at an enabled
+output that holds a free or reserved slot, and it restarts on the grant and
+when the output is disabled.
+
+What the models leave out:
+
+- The message model has no timing, so ``GRANT_LAG``, ``CREDIT_LAG`` and the
+  four-cycle spacing are left to the pipeline model. It has no reset. Bad
+  framing is limited to data cells, since a lost command would need a resend
+  that the ingress does not model.
+- The pipeline model runs without management requests, because with them
+  its state space passes five minutes. Outputs 0 and 2 return their slots at
+  once and never fill, and only output 1 changes its enable. Each run
+  watches one request (input 1 at output 0). Reset is not modelled.
+
+Each counterexample becomes a bench test. Without claims, the pipeline model
+finds the starvation of DR-4, which the busy input pattern of
+``test=fairness`` repeats at full size. The 48-cycle trace that the bound of
+37 gives is not yet a bench run.
 
 The sign-off command checks the bench on RTL and netlists, equivalence,
 timing in both modes, the layout and the power grid. The project's own
@@ -828,7 +1134,8 @@ on a bad input.
    * - script
      - checks
    * - scan shift simulation
-     - a pattern shifted through every chain of the stitched netlist
+     - a pattern shifted through every chain of the stitched netlist, with
+       each chain's length and polarity
    * - four-state simulation
      - no control output is unknown after reset
    * - rule report
@@ -843,3 +1150,6 @@ on a bad input.
    * - floorplan check
      - utilization, keep-outs, pin sides, macro orientation, chains and
        routing layers of the placed design (in CI)
+   * - placed-design check
+     - constraints that match nothing, unconstrained endpoints, SRAM
+       placement on the site grid and the supplies of the placed design
