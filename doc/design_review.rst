@@ -10,18 +10,23 @@ They worked concrete cases through it step by step (area and pins against the
 floorplan, budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards), recomputed its budgets, and reported only the
 faults they could show with a failing case. The plan was then fixed. A second
-review of the corrected plan, done the same way, found five more cases.
+review of the corrected plan, done the same way, found five more cases. Two
+more rows come from the layout runs.
 
-The tables list the first review's findings (DR), its lesser points (L) and
-the second review's cases (R2). The last column names the test or run that
-covers each row, and "pending" marks one that is not in place yet.
+The tables list the first review's findings (DR), its lesser points (L), the
+second review's cases (R2) and the layout's findings (LY). The last column
+names what covers each row: bench runs by their ``test`` name, the two Murphi
+models, the project's checks by their make target, and layout runs by their
+name in the run records. Every bench run named passes on the RTL with
+``OUTSTANDING`` at 4. "Not run yet" marks a check that needs the routed
+layout, which is not built yet.
 
 Findings
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 9 29 22
+   :widths: 7 31 8 27 27
 
    * - id
      - failing case
@@ -35,10 +40,13 @@ Findings
        a gate closing with the last beat leaves ``egr_valid`` at 1.
      - high
      - The credit register and counter run on the free clock. The gate is
-       forced on in reset, opens a cycle ahead of a write and closes one
-       cycle after the last egress beat.
-     - ``test=backpressure``, bench assertion of at most four beats per
-       credit, four-state simulation (pending)
+       forced on in reset, opens with the write schedule and closes one
+       cycle after the last egress beat. Every enable term comes from the
+       unit's own registers.
+     - ``test=backpressure`` (credits given while idle after reset),
+       ``test=reset`` (a reset in each beat of an egress cell), the
+       reference model's check that every cell has an egress credit and
+       exactly four beats, ``make fourstate``
    * - DR-2
      - An output is disabled in mid-cell with a granted cell three cycles
        away. With its clock stopped, ``egr_valid`` stays at 1, the granted
@@ -46,7 +54,8 @@ Findings
      - high
      - A disable stops new data grants only. Granted cells are written and
        stored cells drain.
-     - ``test=disable`` (pending)
+     - ``test=disable``, which ends with every slot free and every credit
+       returned
    * - DR-3
      - A command that disables output 0, or one that arrives while output 0
        is full, never gets a reply slot or window. The management unit keeps
@@ -54,7 +63,9 @@ Findings
      - high
      - One slot of output 0 is kept for replies, and replies ignore the
        output enable.
-     - ``test=registers``, ``test=disable`` (pending)
+     - ``test=disable`` (output 0 full, then disabled and re-enabled by
+       management), ``test=registers``, the deadlock check of
+       ``model/protocol.m`` with a disable and an enable by command
    * - DR-4
      - Output 1 grants input 1 every four cycles, and output 0 finds input 1
        busy at each of its own turns, so it never serves input 1.
@@ -62,7 +73,9 @@ Findings
      - An output claims a busy round-robin choice, and only claiming outputs
        may grant a claimed input. The conflict priority moves past the
        winner only when a conflict is decided.
-     - ``model/sched_pipeline.m``, ``test=fairness`` (pending)
+     - ``model/sched_pipeline.m`` (bound of 38 cycles, and this starvation
+       when the claims are taken out), the busy input pattern of
+       ``test=fairness``
    * - DR-5
      - The platform's SRAM model has single-port pins, so the two-port
        wrapper does not elaborate, and it ORs each write into the old word,
@@ -70,23 +83,28 @@ Findings
      - medium
      - The project writes its own two-port model from the Liberty pin list
        and ties the write mask high. SRAM timing is marked as an estimate.
-     - ``test=workload`` on RTL and both netlists (pending)
+     - ``test=workload`` on the RTL. The bench on the netlists is not run
+       yet.
    * - DR-6
      - With the AND gating in the slices, 275 wires leave each 5 um strip for
        the middle band, 91% of its vertical tracks.
      - high
      - The AND-OR is done in the mux groups, and each slice sends about 78
        wires.
-     - first global route with no overflow at the band edge, placement
-       density map (pending)
+     - global route of layout-9, with 6% of its overflow within 1.5 um of
+       the band edge (see LY-2), and the placement pictures of layout-5 and
+       layout-9
    * - DR-7
      - The scheduling unit (about 1,350 um2) in the middle band spreads over
        160 to 250 um and adds 100 to 200 ps of wire to its one-cycle loop.
      - medium
      - The unit is placed between the SRAM pairs of outputs 1 and 2,
-       reaching up into the middle band.
-     - placed timing of the scheduling loop at SS within 5% of the period
-       (pending)
+       reaching up into the middle band. It came out at 2,819 um2, so its
+       region is a T sized for a density of 0.75, 109 um wide in the middle
+       band.
+     - placed timing of layout-9 at SS, +51.0 ps with 25 to 30 gate levels
+       and 250 to 390 um of wire, +4.2 ps after the trial tree. Timing on
+       extracted wires is not run yet.
    * - DR-8
      - Every sink is about 320 um of wire from the west pin, which gives 325
        to 375 ps of insertion against 350 ps. The default clock wire model
@@ -95,8 +113,11 @@ Findings
      - The tree is estimated with the M6 and M7 wire values, built with
        large trunk buffers and at most two leaf levels, with a driver per
        SRAM, and measured on a trial tree before the outline is frozen.
-     - insertion and skew script on the trial tree and every later tree
-       (pending)
+     - ``make check-clock-tree-placed`` on the trial tree of layout-9, 239.2
+       ps and 71.0 ps at SS, 258.1 ps and 77.9 ps with the functional SDC,
+       148.1 ps and 41.3 ps at FF, each SRAM on its own ``BUFx12f``. The
+       planned trunk is not built yet, and the check on extracted wires is
+       not run yet.
    * - DR-9
      - A 50 ps input minimum counted from the ideal clock would need about
        120 ps of hold buffering on each of the 4,481 north input bits.
@@ -105,15 +126,15 @@ Findings
        arrival at the port registers, so hold needs only a register's offset
        from the mean, its hold time and 8 ps. The minimum was later lowered
        to 0 ps for R2-5.
-     - hold at FF in sign-off timing, hold buffer count on port paths
-       (pending)
+     - hold cells on input port paths, 8,365 of 10,962 on the trial tree of
+       layout-9. Hold at FF in sign-off timing is not run yet.
 
 Lesser points
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 9 29 22
+   :widths: 7 31 8 27 27
 
    * - id
      - failing case
@@ -126,47 +147,54 @@ Lesser points
      - low
      - Every window's credit comes ``CREDIT_LAG`` after its grant, and grants
        on one input are at least four cycles apart.
-     - ``test=registers`` (pending)
+     - ``test=registers`` (a data and a management request from input 0 in
+       one cycle), the reference model's check of every ``ing_credit``
    * - L-2
      - A second management request before the first one's grant has no
        defined outcome.
      - low
-     - At most one is outstanding. A second one is dropped and sets
+     - At most one is outstanding. One sent before the previous
+       ``gnt_mgmt`` is on the pins is dropped and sets
        ``ERROR_FLAGS.MGMT_REQUEST``.
-     - ``test=errors`` (pending)
+     - ``test=errors`` (a second request while one waits)
    * - L-3
      - A reset too short to reach every register, and ready signals that
        fall late.
      - low
      - ``RESET_CYCLES`` gives at least two internal reset edges, and
        ``ing_ready`` and ``egr_ready`` fall on the first.
-     - ``test=reset``, four-state simulation (pending)
+     - ``test=reset``, ``test=testmode``, ``make fourstate`` on the RTL and
+       the synthesized netlist
    * - L-4
      - A framing error found in the slice must reach the write stage to drop
        the cell.
      - low
-     - Each chain carries an error bit. The cell is dropped, its slot freed
-       and the error counted.
-     - ``test=errors`` (pending)
+     - Each chain carries an error bit, through both chain registers. The
+       cell is dropped, its slot freed and the error counted.
+     - ``test=errors`` (framing faults of each kind on data and commands),
+       the bad cell of ``model/protocol.m``
    * - L-5
      - ``OUTSTANDING`` moves the cell count by only about 1%, so it cannot
        correct a far-off size estimate.
      - low
      - It is set between 4 and 12 after the first synthesis. If the count is
        still far from 50,000, the planned size is corrected.
-     - first synthesis count (pending)
+     - the first synthesis (46,947 standard cells) and layout-9 (56,217
+       placed). ``OUTSTANDING`` is set to 4 and the planned size is
+       corrected to about 56,000 placed cells.
    * - L-6
      - SLVT cells used freely would spend the 32% share.
      - low
      - SLVT is used only where a path needs it, LVT everywhere else.
-     - SLVT share script (pending)
+     - SLVT share at layout-9, 17.6% placed and 12.6% after the trial tree.
+       ``make check-vt-share`` on the routed layout is not run yet.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 9 29 22
+   :widths: 7 31 8 27 27
 
    * - id
      - failing case
@@ -181,7 +209,9 @@ Second review
      - high
      - A slot is reserved when the claim is placed, and claims are served
        first. Disabling an output drops its claim and releases the slot.
-     - ``model/sched_pipeline.m``, ``test=disable`` (pending)
+     - ``model/sched_pipeline.m`` (slots, claims and credits add up while
+       output 1 changes its enable), the full output and held claim patterns
+       of ``test=fairness``, ``test=disable``
    * - R2-2
      - In a reset of two internal edges, the egress launches a credit before
        it sees ``egr_ready`` fall, and the slice captures it as it leaves
@@ -192,8 +222,8 @@ Second review
      - Both ready signals stay low for ``READY_DELAY`` cycles after internal
        reset ends, and every input behind a ready signal is discarded while
        it is low.
-     - ``test=reset`` with neighbours that take the full
-       ``NEIGHBOUR_RESPONSE`` (pending)
+     - ``test=reset``, with neighbours that take the full
+       ``NEIGHBOUR_RESPONSE``
    * - R2-3
      - Outputs B and C claim input i in turn. Output A finds i claimed rather
        than busy, places no claim and never serves it.
@@ -201,8 +231,8 @@ Second review
      - An output also claims its choice when it passes over it because of
        another target's claim. The pipeline model checks the bound with three
        outputs.
-     - ``model/sched_pipeline.m`` with three outputs, ``test=fairness``
-       (pending)
+     - ``model/sched_pipeline.m`` with three outputs, the alternating claims
+       pattern of ``test=fairness``
    * - R2-4
      - Each cell dropped for its framing kept its ingress credit, so after as
        many errors as credits the input could send nothing until a reset. On
@@ -210,8 +240,8 @@ Second review
      - high
      - The slice returns exactly one credit per granted window, whatever
        arrives in it, and the ingress spends one per window.
-     - ``test=errors``, credit conservation in ``model/protocol.m``
-       (pending)
+     - ``test=errors``, the conservation of windows against ``ing_credit``
+       in ``model/protocol.m``
    * - R2-5
      - The 50 ps input minimum leaves nothing for the neighbours' launch skew
        and OCV. A neighbour register clocked 20 ps early brings its data at
@@ -219,4 +249,44 @@ Second review
      - medium
      - The SDC sets a 0 ps input minimum, and the hold buffers this needs
        are counted in the north band's area.
-     - hold at FF, hold buffer count on port paths (pending)
+     - hold cells on input port paths, 8,365 on the trial tree of layout-9
+       against an allowance of 8,962. Hold at FF in sign-off timing is not
+       run yet.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - LY-1
+     - On the netlist with the placeholder scheduling unit, the chain into
+       output 1's write register misses by 5.5 ps at placement (layout-4).
+       With the slices held at their pins the chains carry the full 296 um,
+       and after the trial tree the worst misses by 91.3 ps (layout-5):
+       a select register with a fanout of 30, an AND-OR in each of six mux
+       groups and the output unit's clock 33 ps early.
+     - high
+     - The plan's own fallback. Every chain is cut at the centre of the row
+       (``far_partial_q`` in group 4 or 3) and at the output unit
+       (``near_partial_q``), 525 flip-flops, so no chain path crosses more
+       than four mux groups. The earliest egress moves from 10 to 11 cycles
+       after the grant, and ``CREDIT_LAG`` stays.
+     - placed timing of layout-9 (every path meets), every bench run. The
+       reference model still checks an earliest egress of 10 cycles, not 11.
+       Timing on extracted wires is not run yet.
+   * - LY-2
+     - The global route of layout-9 overflows on 43,633 tracks, nearly all
+       on M2, M4 and M6, and 82% of it over the columns of outputs 0, 1 and
+       2. The SRAM view blocks M1 to M4, so over 28 of the 67.5 um a wire
+       crossing an SRAM column east or west has only M6, of which a quarter
+       is reserved. The plan's cut count took M4 over the full height.
+     - high
+     - Open. The routing work on layout-9 is in progress.
+     - the global route of layout-9 and every later one

@@ -228,7 +228,10 @@ pipeline model has three.
 
 Claims placed in the same cycle on one input are ordered by target, the
 lower-numbered one being the older. Ages are kept only between claims on the
-same input.
+same input. An output that holds a claim and finds its round-robin choice
+free grants it and moves its pointer. A choice that the output has claimed
+itself counts as blocked, so the output may then grant only the first free
+requester after it.
 
 Conflicts
 ~~~~~~~~~
@@ -239,8 +242,10 @@ served and new grants go only to unclaimed inputs. When new
 grants meet, the first target at or after a rotating priority over the five
 targets wins, and the losers do nothing in that cycle (no claim, no pointer
 move, no slot spent) and try again in the next. The priority moves past the
-winner only when a conflict is decided. A priority that rotated every cycle
-would have the grants' own four-cycle period and would favour one output.
+winner only when a conflict is decided. When two conflicts are decided in
+one cycle, it moves past the winner nearest at or after it, which is the
+first target in any conflict. A priority that rotated every cycle would have
+the grants' own four-cycle period and would favour one output.
 
 Replies and output disable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,14 +314,16 @@ confirms the following rules there.
      - messages
      - slot ownership, data and order
 
-The pipeline model bounds the wait at 38 cycles at its size. With a bound of
-37 it gives a trace of 48 cycles, in which outputs 1 and 2 take input 1 in
-turn, each through a claim placed while the other served it, while output 0
-holds a claim on input 0 and its pointer comes back to input 0 first. The
-wait is long but bounded, so no rule changed. With the claims taken out, the
-same model finds the starvation of DR-4. The bound of 600 cycles that the
-interface specification states for the full slice is asserted by the bench,
-not derived from the model.
+At its size the pipeline model bounds the wait of input 1 at output 0 at 38
+cycles. With a bound of 37 it gives a trace of 48 cycles, in which outputs 1
+and 2 take input 1 in turn, each through a claim placed while the other
+served it, while output 0 holds a claim on input 0 and its pointer comes
+back to input 0 first. The wait is long but bounded, so no rule changed.
+Watched at the other outputs, the longest wait is 44 cycles at output 1, the
+output that fills and is disabled, and 41 at output 2. With the claims taken
+out, the same model finds the starvation of DR-4. The bound of 600 cycles
+that the interface specification states for the full slice is asserted by
+the bench, not derived from the model.
 
 Management unit
 ---------------
@@ -1104,7 +1111,11 @@ and count as pending in that cycle, which is the only bypass, and slot
 returns and enable changes fall between two clock edges. The wait counter
 counts the cycles in which the watched request is pending at an enabled
 output that holds a free or reserved slot, and it restarts on the grant and
-when the output is disabled.
+when the output is disabled. The scheduling rules also left three cases
+open, which the model and the scheduling unit settle the same way (section
+Scheduling): the order of claims placed on one input in one cycle, the
+priority after two conflicts in one cycle, and an output whose round-robin
+choice it has claimed itself.
 
 What the models leave out:
 
@@ -1113,9 +1124,12 @@ What the models leave out:
   framing is limited to data cells, since a lost command would need a resend
   that the ingress does not model.
 - The pipeline model runs without management requests, because with them
-  its state space passes five minutes. Outputs 0 and 2 return their slots at
-  once and never fill, and only output 1 changes its enable. Each run
-  watches one request (input 1 at output 0). Reset is not modelled.
+  its state space passes five minutes. A run with them and the management
+  target watched explored 21 million states in 28 minutes without an error
+  and did not finish. Outputs 0 and 2 return their slots at once and never
+  fill, and only output 1 changes its enable. Each run watches one request,
+  input 1 at output 0 in ``make model``, and the runs at the other outputs
+  take 731 to 911 s with four threads. Reset is not modelled.
 
 Each counterexample becomes a bench test. Without claims, the pipeline model
 finds the starvation of DR-4, which the busy input pattern of
