@@ -336,8 +336,8 @@ competes with a grant window on input 0's data link. The command's beats go
 from slice 0's beat register straight to the unit.
 
 The ingress may send the next ``req_mgmt`` from the cycle in which
-``gnt_mgmt`` of the previous one is on the pins. One sent earlier finds the
-pending bit still set, so it is dropped and sets ``ERROR_FLAGS.MGMT_REQUEST``.
+``gnt_mgmt`` of the previous one is on the pins. One sent earlier is dropped
+and sets ``ERROR_FLAGS.MGMT_REQUEST``.
 A request that arrives while the unit still holds the previous command is
 kept, and granted once the unit is free.
 
