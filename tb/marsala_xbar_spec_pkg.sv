@@ -18,7 +18,7 @@ package marsala_xbar_spec_pkg;
 
   // Arbitration and egress bounds
   localparam int FAIRNESS_BOUND = 600;
-  localparam int EGRESS_MIN_LATENCY = 10;
+  localparam int EGRESS_MIN_LATENCY = 11;
 
   // Command and reply cells
   localparam logic [7:0] OPCODE_READ = 8'h01;

@@ -179,6 +179,7 @@ module marsala_xbar_tb;
     logic [7:0] address;
     logic [31:0] data;
     logic [7:0] framing;
+    logic noise;
   } mgmt_command_t;
 
   mgmt_command_t mgmt_queue [$];
@@ -191,6 +192,16 @@ module marsala_xbar_tb;
   logic [7:0] reply_tag = 8'h0;
   int replies_out = 0;
   int mgmt_drops_sent = 0;
+
+  // Management requests at chosen cycles
+  // With mgmt_manual set, req_mgmt is sent only at the offsets in mgmt_offsets, counted
+  // from the cycle after mgmt_arm is set.
+  bit mgmt_manual = 0;
+  bit mgmt_arm = 0;
+  int mgmt_offsets [$];
+  int mgmt_pulses [$];
+  int mgmt_base = 0;
+  int mgmt_grant_seen = -1;
 
   // Throughput window
   bit measuring = 0;
@@ -329,6 +340,12 @@ module marsala_xbar_tb;
     end
     window_beat[0][e][0] = {command.opcode, command.tag, 40'h0, command.address};
     window_beat[0][e][1] = {32'h0, command.data};
+
+    // Bits that the command table does not name
+    if (command.noise) begin
+      window_beat[0][e][0][47:8] = {8'($urandom), $urandom};
+      window_beat[0][e][1][63:32] = $urandom;
+    end
     window_beat[0][e][2] = {$urandom, $urandom};
     window_beat[0][e][3] = {$urandom, $urandom};
     apply_framing(0, e, int'(command.framing));
@@ -401,6 +418,7 @@ module marsala_xbar_tb;
     end
     if (gnt_mgmt) begin
       mgmt_requested = 0;
+      mgmt_grant_seen = c;
       command_window(c + GRANT_LAG);
     end
   endfunction
@@ -473,6 +491,17 @@ module marsala_xbar_tb;
       sent_pending[i][o]++;
       if (budget[i][o] > 0) budget[i][o]--;
     end
+    if (mgmt_arm) begin
+      mgmt_arm = 0;
+      mgmt_base = cycle;
+      foreach (mgmt_offsets[k]) mgmt_pulses.push_back(cycle + mgmt_offsets[k]);
+      mgmt_offsets.delete();
+    end
+    if (mgmt_pulses.size() > 0 && mgmt_pulses[0] == cycle) begin
+      void'(mgmt_pulses.pop_front());
+      req_mgmt = 1'b1;
+    end
+    if (mgmt_manual) return;
     if ((!mgmt_requested && mgmt_queue.size() > 0) || mgmt_extra) begin
       req_mgmt = 1'b1;
       if (!mgmt_requested) mgmt_requested = 1;
@@ -624,6 +653,7 @@ module marsala_xbar_tb;
     command.address = address;
     command.data = data;
     command.framing = 8'(framing);
+    command.noise = 1'($urandom_range(1, 0));
     reply_seen[next_tag] = 0;
     mgmt_queue.push_back(command);
     next_tag++;

@@ -213,6 +213,12 @@
       expect_access(unknown[k], 8'($urandom_range(int'(ADDRESS_PROTOCOL_ERRORS), 0)), $urandom, STATUS_UNKNOWN_OPCODE, 32'h0);
     foreach (read_only[k])
       expect_access(OPCODE_WRITE, read_only[k], 32'hFFFF_FFFF, STATUS_READ_ONLY, 32'h0);
+
+    // Unknown opcode before unknown address, unknown address before read-only
+    foreach (absent[k])
+      expect_access(unknown[k % 8], absent[k], $urandom, STATUS_UNKNOWN_OPCODE, 32'h0);
+    for (int k = 0; k < 15; k += 3)
+      expect_access(unknown[k % 8], read_only[k], 32'hFFFF_FFFF, STATUS_UNKNOWN_OPCODE, 32'h0);
     expect_read(ADDRESS_ID, ID_VALUE);
     latency_probes();
 
@@ -270,6 +276,30 @@
     read_all_registers();
     expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_FRAMING, STATUS_DONE, 32'h0);
     expect_read(ADDRESS_ERROR_FLAGS, 32'h0);
+  endtask
+
+  // A management request, and a second one at the given offset from the first one's grant.
+  // Nothing else is in the slice, so that grant comes GRANT_LATENCY after its request.
+  task automatic mgmt_request_boundary(int offset);
+    logic [7:0] tag_first;
+    logic [7:0] tag_second;
+    logic [7:0] status;
+    logic [31:0] value;
+    drain();
+    mgmt_manual = 1;
+    tag_first = mgmt_send(OPCODE_READ, ADDRESS_SCRATCH, 32'h0, FRAMING_GOOD);
+    tag_second = (offset >= 0) ? mgmt_send(OPCODE_READ, ADDRESS_ID, 32'h0, FRAMING_GOOD) : 8'h0;
+    mgmt_offsets.push_back(0);
+    mgmt_offsets.push_back(GRANT_LATENCY + offset);
+    mgmt_grant_seen = -1;
+    mgmt_arm = 1;
+    wait_cycles(GRANT_LATENCY + 4);
+    assert (mgmt_grant_seen == mgmt_base + GRANT_LATENCY)
+    else bench_error($sformatf("management request at %0d granted at %0d", mgmt_base, mgmt_grant_seen));
+    mgmt_wait(tag_first, status, value);
+    if (offset >= 0) mgmt_wait(tag_second, status, value);
+    mgmt_manual = 0;
+    wait_cycles(20);
   endtask
 
   // Each protocol error on its own, counted and flagged, then cleared
@@ -399,6 +429,21 @@
     expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_MGMT_REQUEST);
     expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
     expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1F, STATUS_DONE, 32'h0);
+
+    // The next management request in the cycle of gnt_mgmt is accepted, one a cycle
+    // earlier is dropped
+    for (int n = 0; n < 4; n++) begin
+      mgmt_request_boundary(0);
+      expect_read(ADDRESS_ERROR_FLAGS, 32'h0);
+      expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
+    end
+    for (int n = 0; n < 2; n++) begin
+      mgmt_request_boundary(-1);
+      errors_expected++;
+      expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_MGMT_REQUEST);
+      expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
+      expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_MGMT_REQUEST, STATUS_DONE, 32'h0);
+    end
 
     // Every input and output pair filled to OUTSTANDING with the outputs disabled, one
     // request more on each, then exactly OUTSTANDING grants per pair

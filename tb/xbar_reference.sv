@@ -75,7 +75,6 @@ module xbar_reference
     logic [7:0] address;
     logic [31:0] write_data;
     logic [7:0] status;
-    logic status_either;
     logic [31:0] value;
     int kind;
     int counter;
@@ -132,7 +131,6 @@ module xbar_reference
   bit mgmt_pending = 0;
   int mgmt_request_time = 0;
   int overflow_guard [INPUTS][OUTPUTS];
-  int mgmt_guard = 0;
 
   // Grants and ingress credits
   int last_input_grant [INPUTS];
@@ -236,7 +234,6 @@ module xbar_reference
   function automatic void clear_state();
     total_pending = 0;
     mgmt_pending = 0;
-    mgmt_guard = -1000;
     last_any_grant = -1000;
     last_mgmt_grant = -1000;
     windows_open = 0;
@@ -341,14 +338,10 @@ module xbar_reference
     command.kind = VALUE_EXACT;
     command.value = 32'h0;
     command.counter = -1;
-    if (command.opcode == OPCODE_READ || command.opcode == OPCODE_WRITE) begin
-      if (!address_exists(command.address)) command.status = STATUS_NO_REGISTER;
-      else if (command.opcode == OPCODE_WRITE && !address_writable(command.address)) command.status = STATUS_READ_ONLY;
-      else command.status = STATUS_DONE;
-    end else begin
-      command.status = STATUS_UNKNOWN_OPCODE;
-      command.status_either = !address_exists(command.address);
-    end
+    if (command.opcode != OPCODE_READ && command.opcode != OPCODE_WRITE) command.status = STATUS_UNKNOWN_OPCODE;
+    else if (!address_exists(command.address)) command.status = STATUS_NO_REGISTER;
+    else if (command.opcode == OPCODE_WRITE && !address_writable(command.address)) command.status = STATUS_READ_ONLY;
+    else command.status = STATUS_DONE;
     if (command.status == STATUS_DONE) begin
       case (command.address)
         ADDRESS_ID: command.value = ID_VALUE;
@@ -488,10 +481,6 @@ module xbar_reference
                                           current_reply.tag, cell_input[out_queue[0][k]], cell_grant[out_queue[0][k]]));
             end
             expected = {current_reply.opcode | 8'h80, current_reply.tag, current_reply.status, 32'h0, current_reply.address};
-            if (current_reply.status_either && data[47:40] == STATUS_NO_REGISTER) begin
-              expected[47:40] = STATUS_NO_REGISTER;
-              current_reply.status = STATUS_NO_REGISTER;
-            end
             assert (data == expected)
             else report_error($sformatf("reply beat 0 is %016h, expected %016h", data, expected));
             if (current_reply.status <= 3) status_counts[current_reply.status]++;
@@ -659,8 +648,6 @@ module xbar_reference
     last_input_grant[0] = c;
     last_any_grant = c;
     last_mgmt_grant = c;
-    assert (mgmt_guard < c)
-    else report_error("bench: second management request is ambiguous with a grant");
     if (!mgmt_pending) begin
       report_error("gnt_mgmt with no management request waiting");
     end else begin
@@ -725,11 +712,11 @@ module xbar_reference
         requests_dropped++;
       end
     end
+    // Grants of the cycle are taken first, so a req_mgmt in the cycle of gnt_mgmt is accepted
     if (req_mgmt) begin
       mgmt_requests++;
       if (mgmt_pending) begin
         raise_flag(FLAG_MGMT_REQUEST, c);
-        mgmt_guard = c + GRANT_LATENCY;
       end else begin
         mgmt_pending = 1;
         mgmt_request_time = c;
