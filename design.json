@@ -51,7 +51,8 @@
       "+test=disable +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=fairness +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=testmode +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=testmode +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=claims +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ],
     "timescale": "1ns/1ps"
   },

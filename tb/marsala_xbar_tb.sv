@@ -203,6 +203,11 @@ module marsala_xbar_tb;
   int mgmt_base = 0;
   int mgmt_grant_seen = -1;
 
+  // Grants and conflicts
+  int output_grant_cycle [OUTPUTS];
+  int credit_cycle [OUTPUTS];
+  int conflict_winner = -1;
+
   // Throughput window
   bit measuring = 0;
   int measure_cells [OUTPUTS];
@@ -233,6 +238,8 @@ module marsala_xbar_tb;
       cells_out[o] = 0;
       egress_beat[o] = 0;
       output_grants[o] = 0;
+      output_grant_cycle[o] = -1;
+      credit_cycle[o] = -1;
       good_cells[o] = 0;
       bad_cells[o] = 0;
       measure_cells[o] = 0;
@@ -412,6 +419,7 @@ module marsala_xbar_tb;
       if (sent_pending[i][o] > 0) sent_pending[i][o]--;
       grant_count[i][o]++;
       output_grants[o]++;
+      output_grant_cycle[o] = c;
       if (o == rr_output) check_round_robin(i);
       if (o == gap_output) check_gap(i);
       data_window(i, o, c + GRANT_LAG);
@@ -564,6 +572,7 @@ module marsala_xbar_tb;
       endcase
       if (give) begin
         egr_credit[o] = 1'b1;
+        credit_cycle[o] = cycle;
         if (egress_mode[o] == EGRESS_BUDGET) egress_budget[o]--;
         if (egress_outstanding[o] < EGRESS_CREDITS_MAX) egress_outstanding[o]++;
       end
@@ -841,6 +850,7 @@ module marsala_xbar_tb;
       "reset": test_reset();
       "fairness": test_fairness();
       "testmode": test_testmode();
+      "claims": test_claims();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -700,6 +700,19 @@
     outputs = '{0, 0, 1, 0};
     fairness_pattern("busy input", inputs, outputs, 3);
 
+    // The scheduling model's starvation without claims: output 0 grants input 0 every four
+    // cycles, output 2 grants input 1 in between, and input 1 is busy at output 0's turns
+    reference.clear_longest_wait();
+    clear_totals();
+    request_rate[0] = 1000;
+    request_rate[1] = 1000;
+    target[0][0] = OUTSTANDING;
+    target[1][0] = OUTSTANDING;
+    target[1][2] = OUTSTANDING;
+    inputs = '{0, 1, 1, 0};
+    outputs = '{0, 0, 2, 0};
+    fairness_pattern("model without claims", inputs, outputs, 3);
+
     // Input 3 for outputs 0, 1 and 2, input 4 for output 0
     reference.clear_longest_wait();
     clear_totals();
@@ -793,4 +806,249 @@
     drain();
     check_counters();
     expect_read(ADDRESS_CONTROL, CONTROL_RESET);
+  endtask
+
+  // A same-cycle conflict moves the priority past its winner, so the previous winner
+  // loses the next conflict it takes part in, whatever the order of the targets.
+  // Targets are numbered by output, and OUTPUTS stands for the management unit.
+  function automatic void check_conflict(int first, int second, int winner);
+    if (conflict_winner == first || conflict_winner == second) begin
+      assert (winner != conflict_winner)
+      else bench_error($sformatf("target %0d wins two conflicts in a row against target %0d",
+                                 winner, (winner == first) ? second : first));
+    end
+    conflict_winner = winner;
+  endfunction
+
+  // Two outputs enabled in one write find input 5 waiting, free and unclaimed
+  task automatic conflict_outputs(int first, int second, int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      int start;
+      int count_first;
+      int count_second;
+      write_register(ADDRESS_CONTROL, 32'hF & ~((32'h1 << first) | (32'h1 << second)));
+      count_first = grant_count[5][first];
+      count_second = grant_count[5][second];
+      force_request[5] = first;
+      wait_cycles(1);
+      force_request[5] = second;
+      wait_cycles(10);
+      write_register(ADDRESS_CONTROL, 32'hF);
+      start = cycle;
+      while (grant_count[5][first] == count_first || grant_count[5][second] == count_second) begin
+        @(posedge clk);
+        if (cycle - start > 200) break;
+      end
+      assert (grant_count[5][first] == count_first + 1 && grant_count[5][second] == count_second + 1)
+      else bench_error($sformatf("outputs %0d and %0d do not both grant input 5 once", first, second));
+      check_conflict(first, second, (output_grant_cycle[first] < output_grant_cycle[second]) ? first : second);
+      wait_cycles(10);
+    end
+  endtask
+
+  // Input 0 asks for an output and the management unit in one cycle
+  task automatic conflict_mgmt(int o, int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      int start;
+      int count;
+      int first_grant;
+      logic [7:0] tag;
+      logic [7:0] status;
+      logic [31:0] value;
+      mgmt_manual = 1;
+      tag = mgmt_send(OPCODE_READ, ADDRESS_ID, 32'h0, FRAMING_GOOD);
+      count = grant_count[0][o];
+      force_request[0] = o;
+      mgmt_offsets.push_back(0);
+      mgmt_arm = 1;
+      mgmt_wait(tag, status, value);
+      start = cycle;
+      while (grant_count[0][o] == count && cycle - start < 100) @(posedge clk);
+      assert (grant_count[0][o] == count + 1)
+      else bench_error($sformatf("input 0 not granted on output %0d", o));
+      first_grant = (output_grant_cycle[o] < mgmt_grant_seen) ? output_grant_cycle[o] : mgmt_grant_seen;
+      assert (first_grant == mgmt_base + GRANT_LATENCY)
+      else bench_error($sformatf("first of two requests at %0d granted at %0d", mgmt_base, first_grant));
+      check_conflict(o, OUTPUTS, (output_grant_cycle[o] < mgmt_grant_seen) ? o : OUTPUTS);
+      mgmt_manual = 0;
+      wait_cycles(12);
+    end
+  endtask
+
+  // Output o filled to the given number of cells, with no egress credit left
+  task automatic fill_output(int o, int cells);
+    int total;
+    int start;
+    int earlier;
+    egress_mode[o] = EGRESS_WITHHOLD;
+    wait_cycles(4);
+    total = reference.held_credits(o) + cells - reference.held_cells(o);
+    earlier = output_grants[o];
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 44; k++) begin
+      int i;
+      i = 20 + k;
+      request_rate[i] = 1000;
+      budget[i][o] = total / 44 + ((k < total % 44) ? 1 : 0);
+      target[i][o] = budget[i][o];
+      if (budget[i][o] == 0) request_rate[i] = 0;
+    end
+    start = cycle;
+    while (!(output_grants[o] - earlier == total && reference.held_cells(o) == cells && reference.held_credits(o) == 0)) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        bench_error($sformatf("output %0d holds %0d cells and %0d credits, expected %0d and none",
+                              o, reference.held_cells(o), reference.held_credits(o), cells));
+        break;
+      end
+    end
+    stop_requests();
+    egress_outstanding[o] = 0;
+    wait_cycles(10);
+  endtask
+
+  // One free slot on output o, whose round-robin choice is input 10 and whose other
+  // requester is input 11. Input 10 asks output helper first, delay cycles before both
+  // ask output o, so that o may find it busy. Output o must keep its last slot for input
+  // 10 either way, and give input 11 the slot that the next credit frees.
+  task automatic last_slot(int o, int helper, int delay);
+    int earlier_10;
+    int earlier_11;
+    earlier_10 = grant_count[10][o];
+    earlier_11 = grant_count[11][o];
+    force_request[10] = helper;
+    wait_cycles(delay);
+    force_request[10] = o;
+    force_request[11] = o;
+    wait_cycles(40);
+    assert (grant_count[10][o] == earlier_10 + 1 && grant_count[11][o] == earlier_11)
+    else bench_error($sformatf("output %0d with one slot grants input 10 %0d and input 11 %0d times, expected once and never",
+                               o, grant_count[10][o] - earlier_10, grant_count[11][o] - earlier_11));
+    egress_mode[o] = EGRESS_BUDGET;
+    egress_budget[o] = 1;
+    wait_cycles(40);
+    assert (grant_count[11][o] == earlier_11 + 1)
+    else bench_error($sformatf("output %0d does not grant input 11 the freed slot", o));
+    egress_budget[o] = 1;
+    wait_cycles(40);
+    egress_mode[o] = EGRESS_WITHHOLD;
+    egress_outstanding[o] = 0;
+    assert (reference.held_cells(o) == capacity(o) - 1 && reference.held_credits(o) == 0)
+    else bench_error($sformatf("output %0d holds %0d cells and %0d credits after the last-slot case",
+                               o, reference.held_cells(o), reference.held_credits(o)));
+  endtask
+
+  // Trace of the scheduling-pipeline model at a wait bound of 37 cycles, replayed on
+  // inputs 0 and 1. Each entry is one model cycle: the outputs that inputs 0 and 1 ask
+  // for, with '-' for none. R is a slot of output 1 returned before the next cycle. The
+  // model has two slots per output and returns the slots of outputs 0 and 2 at once, so
+  // output 1 starts with two free slots and the others stay empty.
+  localparam string MODEL_TRACE = {"20 0- 2- -- 11 0- -1 -- -- -0 10 -- -- R -- 21 -- -- R -- 0- -- -2 -2 -- -- ",
+                                   "-- -- -- R -- -- -1 -- -- -- -- -2 R -2 1- R -- 1- -- -- -- -1 -- R R 0- 0- 2- --"};
+  localparam int TRACE_CYCLES = 48;
+
+  task automatic model_trace();
+    int latency;
+    int start;
+    int earlier;
+    int clock;
+    int credit_at [$];
+    int first_offset;
+    int last_offset;
+    int credits_due;
+    byte request_of [2][TRACE_CYCLES];
+
+    // Credit to grant on a full output, so that each slot returns before its model cycle
+    fill_output(1, capacity(1));
+    earlier = grant_count[30][1];
+    force_request[30] = 1;
+    wait_cycles(20);
+    egress_mode[1] = EGRESS_BUDGET;
+    egress_budget[1] = 1;
+    start = cycle;
+    while (grant_count[30][1] == earlier && cycle - start < 100) @(posedge clk);
+    latency = output_grant_cycle[1] - credit_cycle[1];
+    egress_budget[1] = 2;
+    wait_cycles(40);
+    egress_mode[1] = EGRESS_WITHHOLD;
+    egress_outstanding[1] = 0;
+    assert (reference.held_cells(1) == capacity(1) - 2 && reference.held_credits(1) == 0)
+    else bench_error($sformatf("output 1 holds %0d cells and %0d credits before the model trace",
+                               reference.held_cells(1), reference.held_credits(1)));
+
+    // Input 0 ahead of input 1 on outputs 0 and 2
+    force_request[40] = 0;
+    wait_cycles(5);
+    force_request[40] = 2;
+    wait_cycles(10);
+
+    // Requests of model cycle k go out at offset k, a slot before it comes from a credit
+    // sent latency cycles ahead of that cycle's grant
+    clock = 0;
+    for (int k = 0; k < MODEL_TRACE.len(); k++) begin
+      byte symbol;
+      symbol = MODEL_TRACE[k];
+      if (symbol == " ") continue;
+      if (symbol == "R") begin
+        credit_at.push_back(clock + GRANT_LATENCY - latency);
+        continue;
+      end
+      request_of[0][clock] = symbol;
+      request_of[1][clock] = MODEL_TRACE[k + 1];
+      k++;
+      clock++;
+    end
+    assert (clock == TRACE_CYCLES)
+    else bench_error($sformatf("model trace has %0d cycles", clock));
+    first_offset = (credit_at[0] < 0) ? credit_at[0] : 0;
+    last_offset = TRACE_CYCLES - 1;
+    reference.clear_longest_wait();
+    earlier = grant_count[1][0];
+    egress_mode[1] = EGRESS_BUDGET;
+    egress_budget[1] = 0;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      if (offset >= 0) begin
+        for (int i = 0; i < 2; i++)
+          if (request_of[i][offset] != "-") force_request[i] = int'(request_of[i][offset] - "0");
+      end
+      credits_due = 0;
+      foreach (credit_at[n])
+        if (credit_at[n] == offset) credits_due++;
+      egress_budget[1] += credits_due;
+      wait_cycles(1);
+    end
+    wait_cycles(200);
+    egress_mode[1] = EGRESS_GENEROUS;
+    drain();
+    $display("bench: model trace, credit to grant %0d cycles, input 1 waits %0d cycles for output 0",
+             latency, longest_of(1, 0));
+    assert (grant_count[1][0] > earlier && longest_of(1, 0) <= FAIRNESS_BOUND)
+    else bench_error("model trace starves input 1 on output 0");
+  endtask
+
+  // Same-cycle conflicts, the last slot of each output, and the model's trace
+  task automatic test_claims();
+    set_egress(EGRESS_GENEROUS, 16, 1000);
+    conflict_outputs(1, 2, 4);
+    conflict_outputs(2, 3, 3);
+    conflict_outputs(1, 3, 3);
+    conflict_outputs(3, 1, 2);
+    for (int o = 0; o < OUTPUTS; o++) conflict_mgmt(o, 3);
+    conflict_outputs(1, 2, 2);
+
+    // The trace starts with the conflict priority past output 3 and the management unit
+    conflict_mgmt(3, 1);
+    model_trace();
+    set_egress(EGRESS_GENEROUS, 16, 1000);
+
+    for (int o = 0; o < OUTPUTS; o++) begin
+      int helper;
+      helper = (o + 1) % OUTPUTS;
+      drain();
+      fill_output(o, capacity(o) - 1);
+      for (int delay = 1; delay <= 4; delay++) last_slot(o, helper, delay);
+      egress_mode[o] = EGRESS_GENEROUS;
+    end
+    drain();
+    check_counters();
   endtask
