@@ -52,7 +52,8 @@
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=fairness +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=testmode +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=claims +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=claims +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=search +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ],
     "timescale": "1ns/1ps"
   },

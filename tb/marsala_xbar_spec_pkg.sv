@@ -18,6 +18,7 @@ package marsala_xbar_spec_pkg;
 
   // Arbitration and egress bounds
   localparam int FAIRNESS_BOUND = 600;
+  localparam int GRANT_SPACING = 4;
   localparam int EGRESS_MIN_LATENCY = 11;
 
   // Command and reply cells

@@ -203,9 +203,11 @@ module marsala_xbar_tb;
   int mgmt_base = 0;
   int mgmt_grant_seen = -1;
 
-  // Grants and conflicts
+  // Grant order and conflicts
   int output_grant_cycle [OUTPUTS];
   int credit_cycle [OUTPUTS];
+  int expected_grants [OUTPUTS][$];
+  bit expect_order [OUTPUTS];
   int conflict_winner = -1;
 
   // Throughput window
@@ -240,6 +242,7 @@ module marsala_xbar_tb;
       output_grants[o] = 0;
       output_grant_cycle[o] = -1;
       credit_cycle[o] = -1;
+      expect_order[o] = 0;
       good_cells[o] = 0;
       bad_cells[o] = 0;
       measure_cells[o] = 0;
@@ -408,6 +411,22 @@ module marsala_xbar_tb;
     gap_since[i] = 0;
   endfunction
 
+  // Grants of an output in the order the test expects
+  function automatic void check_expected(int o, int i);
+    int e;
+    if (expected_grants[o].size() == 0) begin
+      bench_error($sformatf("output %0d grants input %0d, no grant expected", o, i));
+      expect_order[o] = 0;
+      return;
+    end
+    e = expected_grants[o].pop_front();
+    if (i != e) begin
+      bench_error($sformatf("output %0d grants input %0d, expected input %0d", o, i, e));
+      expected_grants[o].delete();
+      expect_order[o] = 0;
+    end
+  endfunction
+
   // Grants seen in this cycle
   function automatic void observe_grants(int c);
     if (ingress_silent) return;
@@ -420,6 +439,7 @@ module marsala_xbar_tb;
       grant_count[i][o]++;
       output_grants[o]++;
       output_grant_cycle[o] = c;
+      if (expect_order[o]) check_expected(o, i);
       if (o == rr_output) check_round_robin(i);
       if (o == gap_output) check_gap(i);
       data_window(i, o, c + GRANT_LAG);
@@ -851,6 +871,7 @@ module marsala_xbar_tb;
       "fairness": test_fairness();
       "testmode": test_testmode();
       "claims": test_claims();
+      "search": test_search();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

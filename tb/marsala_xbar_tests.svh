@@ -808,6 +808,19 @@
     expect_read(ADDRESS_CONTROL, CONTROL_RESET);
   endtask
 
+  // Wait for the grants that an output is expected to give, in order
+  task automatic wait_expected(int o, int limit);
+    int start;
+    start = cycle;
+    while (expect_order[o] && expected_grants[o].size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        bench_error($sformatf("output %0d gives %0d expected grants too late", o, expected_grants[o].size()));
+        expected_grants[o].delete();
+      end
+    end
+  endtask
+
   // A same-cycle conflict moves the priority past its winner, so the previous winner
   // loses the next conflict it takes part in, whatever the order of the targets.
   // Targets are numbered by output, and OUTPUTS stands for the management unit.
@@ -1050,5 +1063,165 @@
       egress_mode[o] = EGRESS_GENEROUS;
     end
     drain();
+    check_counters();
+  endtask
+
+  // Round-robin searches of one output, each checked grant by grant
+
+  // Two requests in one cycle: the first at every distance from 0 to 62 from every pointer
+  // position, the second at a random place behind it that moves the pointer to a position
+  // with distances still to try. The next pair arrives as the output decides on the second
+  // request of this one.
+  task automatic pair_walk(int o);
+    logic [INPUTS-1:0] untried [INPUTS];
+    int pointer;
+    int left;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < INPUTS; p++) untried[p] = {1'b0, {(INPUTS - 1){1'b1}}};
+    left = INPUTS * (INPUTS - 1);
+    expected_grants[o].delete();
+    force_request[INPUTS - 1] = o;
+    expected_grants[o].push_back(INPUTS - 1);
+    expect_order[o] = 1;
+    wait_expected(o, 100);
+    wait_cycles(1);
+    pointer = 0;
+    while (left > 0 && expect_order[o]) begin
+      int distance;
+      int first;
+      int next;
+      int places [$];
+      int unfinished [$];
+      distance = $urandom_range(INPUTS - 2, 0);
+      /*verilator unroll_disable*/
+      for (int d = 0; d < INPUTS - 1; d++)
+        if (untried[pointer][d]) distance = d;
+      if (untried[pointer][distance]) begin
+        untried[pointer][distance] = 1'b0;
+        left--;
+      end
+      first = (pointer + distance) % INPUTS;
+
+      // Next pointer, one past the second request
+      /*verilator unroll_disable*/
+      for (int q = (first + 2) % INPUTS; ; q = (q + 1) % INPUTS) begin
+        places.push_back(q);
+        if (untried[q] != '0) unfinished.push_back(q);
+        if (q == pointer) break;
+      end
+      next = (unfinished.size() > 0) ? unfinished[$urandom_range(unfinished.size() - 1, 0)] : places[$urandom_range(places.size() - 1, 0)];
+      force_request[first] = o;
+      force_request[(next + INPUTS - 1) % INPUTS] = o;
+      expected_grants[o].push_back(first);
+      expected_grants[o].push_back((next + INPUTS - 1) % INPUTS);
+      pointer = next;
+      wait_cycles(2 * GRANT_SPACING);
+    end
+    wait_expected(o, 100);
+    expect_order[o] = 0;
+  endtask
+
+  // Two or three requests in one cycle at random distances from the pointer, which is
+  // past the last input granted
+  task automatic set_walk(int o, int rounds);
+    int pointer;
+    expected_grants[o].delete();
+    force_request[0] = o;
+    expected_grants[o].push_back(0);
+    expect_order[o] = 1;
+    wait_expected(o, 100);
+    pointer = 1;
+    for (int r = 0; r < rounds; r++) begin
+      int distance [$];
+      while (distance.size() < 2 + r % 2) begin
+        int d;
+        d = $urandom_range(INPUTS - 1, 0);
+        if (!(d inside {distance})) distance.push_back(d);
+      end
+      distance.sort();
+      wait_cycles(1);
+      foreach (distance[k]) begin
+        force_request[(pointer + distance[k]) % INPUTS] = o;
+        expected_grants[o].push_back((pointer + distance[k]) % INPUTS);
+      end
+      pointer = (pointer + distance[distance.size() - 1] + 1) % INPUTS;
+      wait_expected(o, 100);
+    end
+    expect_order[o] = 0;
+  endtask
+
+  // Requests of one cycle from a set of inputs at distances from the pointer, some of them
+  // granted by the two helper outputs just before, so that they are busy when output o
+  // decides. Each round sets the pointer with a grant to the input before it. When the
+  // round-robin choice is busy, o claims it and grants the next free requester in the same
+  // cycle, then serves the claim, then the rest in round-robin order. Every input is free
+  // again by o's second decision.
+  task automatic busy_round(int o, int helper_first, int helper_second, int pointer, int distance [$], bit busy [$]);
+    int order [$];
+    int helpers;
+    force_request[(pointer + INPUTS - 1) % INPUTS] = o;
+    expected_grants[o].push_back((pointer + INPUTS - 1) % INPUTS);
+    wait_cycles(3);
+    helpers = 0;
+    foreach (distance[k]) begin
+      if (!busy[k]) continue;
+      force_request[(pointer + distance[k]) % INPUTS] = (helpers == 0) ? helper_first : helper_second;
+      helpers++;
+    end
+    wait_cycles(1);
+    foreach (distance[k]) force_request[(pointer + distance[k]) % INPUTS] = o;
+
+    // Expected order
+    if (busy[0]) begin
+      foreach (distance[k]) begin
+        if (!busy[k]) begin
+          order.push_back(k);
+          break;
+        end
+      end
+      order.push_back(0);
+    end
+    for (int k = 0; k < distance.size(); k++)
+      if (!(k inside {order})) order.push_back(k);
+    foreach (order[n]) expected_grants[o].push_back((pointer + distance[order[n]]) % INPUTS);
+    wait_expected(o, 100);
+    wait_cycles(2);
+  endtask
+
+  task automatic busy_walk(int o, int helper_first, int helper_second, int variants);
+    expected_grants[o].delete();
+    expect_order[o] = 1;
+    for (int pointer = 0; pointer < INPUTS; pointer++) begin
+      for (int v = 0; v < variants; v++) begin
+        int distance [$];
+        bit busy [$];
+        int members;
+        int busy_count;
+        members = 2 + v % 3;
+        while (distance.size() < members) begin
+          int d;
+          d = (distance.size() == 0) ? $urandom_range(3, 0) : $urandom_range(INPUTS - 2, 0);
+          if (!(d inside {distance})) distance.push_back(d);
+        end
+        distance.sort();
+        busy_count = 0;
+        foreach (distance[k]) begin
+          busy.push_back((k == 0) ? (v % 4 != 3) : (busy_count < 2 && $urandom_range(2, 0) == 0));
+          if (busy[k]) busy_count++;
+        end
+        busy_round(o, helper_first, helper_second, pointer, distance, busy);
+      end
+    end
+    expect_order[o] = 0;
+  endtask
+
+  task automatic test_search();
+    set_egress(EGRESS_GENEROUS, 16, 1000);
+    for (int o = 0; o < 2; o++) begin
+      pair_walk(o);
+      set_walk(o, 100);
+      busy_walk(o, 2, 3, 4);
+      drain();
+    end
     check_counters();
   endtask
