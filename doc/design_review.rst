@@ -75,7 +75,8 @@ Findings
        winner only when a conflict is decided.
      - ``model/sched_pipeline.m`` (bound of 38 cycles, and this starvation
        when the claims are taken out), the busy input pattern of
-       ``test=fairness``
+       ``test=fairness``, the busy rounds of ``test=search`` and the
+       model's longest-wait trace replayed in ``test=claims``
    * - DR-5
      - The platform's SRAM model has single-port pins, so the two-port
        wrapper does not elaborate, and it ORs each write into the old word,
@@ -211,7 +212,8 @@ Second review
        first. Disabling an output drops its claim and releases the slot.
      - ``model/sched_pipeline.m`` (slots, claims and credits add up while
        output 1 changes its enable), the full output and held claim patterns
-       of ``test=fairness``, ``test=disable``
+       of ``test=fairness``, the last free slot reserved for a busy choice on
+       every output in ``test=claims``, ``test=disable``
    * - R2-2
      - In a reset of two internal edges, the egress launches a credit before
        it sees ``egr_ready`` fall, and the slice captures it as it leaves

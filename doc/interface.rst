@@ -145,9 +145,9 @@ Each output and the management unit (the five targets) picks one input per
 cycle. An output serves its requests in round-robin order. An input that was
 granted in one of the last three cycles is busy, and cannot be granted again.
 When an output's round-robin choice is busy, or is claimed by another target,
-the output places a claim on that input and reserves a slot for it, and it may
-still grant the next free input in the same cycle if it has a second free
-slot. An input with claims is granted only by its claiming targets, oldest
+the output places a claim on that input and reserves a slot for it. If it has
+a second free slot, it also grants the first free input after its choice in
+the same cycle. An input with claims is granted only by its claiming targets, oldest
 claim first. An output holds one claim at a time, and serves its claim as soon
 as the input is free and its claim is the oldest. A full output places no
 claim, and disabling an output drops its claim and releases the slot.
