@@ -27,7 +27,7 @@ step() {
 
 placed_def=build/flow/results/asap7/marsala_xbar/base/3_place.def
 
-step function signoff run signoff/marsala_xbar.toml --only lock,design,bench,mutants --out build/ci/function
+step function signoff run signoff/marsala_xbar.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step documents python3 -m docutils --halt=warning doc/plan.rst /dev/null
 step interface python3 -m docutils --halt=warning doc/interface.rst /dev/null
 step review python3 -m docutils --halt=warning doc/design_review.rst /dev/null
