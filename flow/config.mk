@@ -55,6 +55,7 @@ export POST_PDN_TCL = $(LAYOUT_DIR)/pdn_post.tcl
 # Scan
 export SCAN_CHAINS = 32
 export SCAN_CHAIN_LIMIT = 600
+export SCAN_COLUMN = 2
 export SCAN_EXCLUDE = *reset_sync*
 export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
 
@@ -73,11 +74,17 @@ export SCHED_MEMBERS = u_sched.*
 # The scheduling unit's region is sized for a denser placement than the rest,
 # so that its one-cycle loop spans 110 um rather than 160.
 export SCHED_DENSITY ?= 0.75
+export SCHED_GAP = 4
 export SLICE_MEMBERS = *u_slice.*
+export MGMT_MEMBERS = u_mgmt.*
+export MGMT_DENSITY = 0.60
+export OUTPUT_DENSITY = 0.70
+export CHAIN_REGISTER_MEMBERS = *far_partial_q*
+export CHAIN_REGISTER_DENSITY = 0.50
 export NORTH_BAND = 16
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place_post.tcl
 
 # Clock tree

@@ -1,24 +1,89 @@
 # Scan chains stitched by location after global placement
-# Chain k takes the k-th horizontal strip of flops from the south. It runs
-# east through the strip's lower half and back west through its upper half,
-# so that both of its pins sit on the west edge beside the strip.
+# The flops are put in one order, band by band, and cut into equal chains.
+# Below the SRAM tops each stretch between two SRAM columns (a channel, the
+# scheduling unit or a row end) is taken whole, so that a chain crosses an
+# SRAM column there at most once. The middle band follows, east to west,
+# then the north band, west to east. Within a stretch the order runs up and
+# down columns of SCAN_COLUMN um, which keeps the links short and mostly
+# vertical.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
+set core [$block getCoreArea]
+set um [$block getDbUnitsPerMicron]
+set column_width [expr { round($::env(SCAN_COLUMN) * $um) }]
 
-set flops {}
+set sram_top [$core yMin]
+set sram_edges {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(SRAM_MASTER) } {
+    set box [$inst getBBox]
+    set sram_top [expr { max($sram_top, [$box yMax]) }]
+    lappend sram_edges [$box xMin]
+  }
+}
+set sram_edges [lsort -integer $sram_edges]
+set band_bottom [expr { [$core yMax] - round($::env(NORTH_BAND) * $um) }]
+
+set stretches [dict create]
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
   if { $si == "NULL" || [string match $::env(SCAN_EXCLUDE) [$inst getName]] } {
     continue
   }
   lassign [$inst getLocation] x y
-  lappend flops [list $inst $x $y]
+  if { $y < $sram_top } {
+    set stretch 0
+    foreach edge $sram_edges {
+      if { $x > $edge } {
+        incr stretch
+      }
+    }
+    set key [list 0 $stretch]
+  } elseif { $y < $band_bottom } {
+    set key [list 1 0]
+  } else {
+    set key [list 2 0]
+  }
+  dict lappend stretches $key [list $inst $x $y]
 }
-set count [llength $flops]
+set count 0
+dict for {key members} $stretches {
+  incr count [llength $members]
+}
 set longest [expr { ($count + $chains - 1) / $chains }]
 if { $longest > $::env(SCAN_CHAIN_LIMIT) } {
   utl::error FLW 911 "Scan: $count flops need chains of $longest, over $::env(SCAN_CHAIN_LIMIT)"
 }
+
+# Up and down columns, west to east or east to west
+proc column_order { members column_width east } {
+  set columns [dict create]
+  foreach flop $members {
+    dict lappend columns [expr { [lindex $flop 1] / $column_width }] $flop
+  }
+  set order {}
+  set up 1
+  set keys [lsort -integer [dict keys $columns]]
+  if { !$east } {
+    set keys [lreverse $keys]
+  }
+  foreach column $keys {
+    set cells [lsort -integer -index 2 [dict get $columns $column]]
+    if { !$up } {
+      set cells [lreverse $cells]
+    }
+    lappend order {*}$cells
+    set up [expr { !$up }]
+  }
+  return $order
+}
+
+set ordered {}
+foreach key [lsort -dictionary [dict keys $stretches]] {
+  set east [expr { [lindex $key 0] != 1 }]
+  lappend ordered {*}[column_order [dict get $stretches $key] $column_width $east]
+}
+set flops $ordered
 
 proc output_net { block iterm name } {
   set net [$iterm getNet]
@@ -33,14 +98,8 @@ lassign $::env(SCAN_OUT_BUFFER) buffer_name buffer_in buffer_out
 set buffer_master [[ord::get_db] findMaster $buffer_name]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "# Scan chains in shift order, written by the layout flow after global placement"
-set flops [lsort -integer -index 2 $flops]
 for { set k 0 } { $k < $chains } { incr k } {
-  set strip [lrange $flops [expr { $k * $count / $chains }] [expr { ($k + 1) * $count / $chains - 1 }]]
-  set half [expr { [llength $strip] / 2 }]
-  set strip [lsort -integer -index 2 $strip]
-  set east [lsort -integer -index 1 [lrange $strip 0 [expr { $half - 1 }]]]
-  set west [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-  set order [concat $east $west]
+  set order [lrange $flops [expr { $k * $count / $chains }] [expr { ($k + 1) * $count / $chains - 1 }]]
 
   set scan_in [$block findBTerm "scan_in\[$k\]"]
   set net [$scan_in getNet]
