@@ -94,6 +94,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route_pre.tcl
+# The global route ends with its overflow reported, and the detailed router
+# takes the edges that remain over.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 30
+export PRE_FILLCELL_TCL = $(LAYOUT_DIR)/fill_pre.tcl
+
 # Runs
 export OR_SEED ?= 1
 export NUM_CORES ?= 8

@@ -41,6 +41,7 @@ PLACE_SCRIPTS := flow/global_place_pre.tcl flow/padding.tcl flow/regions.tcl flo
 	flow/detail_place_pre.tcl \
 	flow/detail_place_post.tcl
 CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl
+ROUTE_SCRIPTS := flow/global_route_pre.tcl flow/fill_pre.tcl
 
 $(FLOW_RESULTS)/floorplan.scripts: $(FLOORPLAN_SCRIPTS)
 	mkdir -p $(FLOW_RESULTS)
@@ -57,6 +58,11 @@ $(FLOW_RESULTS)/cts.scripts: $(CTS_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
 
+$(FLOW_RESULTS)/route.scripts: $(ROUTE_SCRIPTS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	touch $@
+
 FLOW_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
 floorplan: $(FLOW_INPUTS) $(FLOW_RESULTS)/floorplan.scripts
@@ -68,9 +74,20 @@ place: floorplan $(FLOW_RESULTS)/place.scripts
 cts: place $(FLOW_RESULTS)/cts.scripts
 	$(FLOW_MAKE) cts
 
+# Global and detailed route, then the fill. Repair at global route is left
+# out while the placed timing holds (ROUTE_REPAIR=1 turns it on).
+ROUTE_REPAIR ?= 0
+route: cts $(FLOW_RESULTS)/route.scripts
+	$(FLOW_MAKE) route SKIP_INCREMENTAL_REPAIR=$(if $(filter 1,$(ROUTE_REPAIR)),0,1)
+
+# Final database, DEF, netlist and parasitics, and the GDS with the SRAMs as
+# empty cells
+final: route
+	$(FLOW_MAKE) finish
+
 # One global route of the trial tree, without repair, for the overflow by
 # band and at the edge of the north band
-global-route: cts
+global-route: cts $(FLOW_RESULTS)/route.scripts
 	$(FLOW_MAKE) grt SKIP_INCREMENTAL_REPAIR=1 || status=$$?; \
 	python3 flow/congestion_bands.py $(FLOW_REPORTS)/congestion.rpt $(FLOW_RESULTS)/3_place.def \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef 16 | tee $(FLOW_REPORTS)/congestion_bands.txt; \
