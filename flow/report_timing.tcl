@@ -7,10 +7,15 @@ set file $::env(REPORTS_DIR)/${stage}_timing.txt
 read_db $::env(RESULTS_DIR)/$stage.odb
 
 # The constraints carry the 5% OCV and the SRAM's derate.
-set ::clock_tree_built [string match 4_* $stage]
+set ::clock_tree_built [expr { ![string match 3_* $stage] }]
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+# Routed stages are timed on the global route's wires
+set parasitics placement
+if { ![string match 3_* $stage] && ![string match 4_* $stage] } {
+  set parasitics "global route"
+}
+estimate_parasitics [expr { $parasitics eq "placement" ? "-placement" : "-global_routing" }]
 
 proc unit_of { pin } {
   set name [get_full_name $pin]
@@ -51,7 +56,7 @@ set core [$block getCoreArea]
 set um2 [expr { [$block getDbUnitsPerMicron] ** 2 }]
 
 set report [open $file w]
-puts $report "Stage $stage, slow corner, 5% OCV, placement parasitics"
+puts $report "Stage $stage, slow corner, 5% OCV, $parasitics parasitics"
 puts $report [format "WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::total_negative_slack_cmd max] }] \
   [expr { 1e12 * [sta::worst_slack_cmd min] }]]
