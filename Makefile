@@ -4,16 +4,23 @@ BUILD := build
 TOP := marsala_xbar
 NPROC ?= 8
 
-.PHONY: all model sim synth floorplan place route final views signoff checks ci clean
-all: final views
+.PHONY: all model sim synth floorplan place cts route final signoff checks ci clean
+all: final
 
--include tools/tools.mk
--include mk/model.mk
--include mk/sim.mk
--include mk/synth.mk
--include mk/flow.mk
--include mk/checks.mk
--include mk/simchecks.mk
+include tools/tools.mk
+include mk/model.mk
+include mk/sim.mk
+include mk/synth.mk
+include mk/flow.mk
+include mk/checks.mk
+include mk/simchecks.mk
+
+# Whole sign-off from a clean checkout: the layout to GDS, the command, then
+# the project's own checks. The command's verdict is in its report, and a
+# failing own check fails the target.
+signoff: final
+	signoff run signoff/marsala_xbar.toml --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) checks fourstate scanshift
 
 # Landing checks, as .ci/run runs them
 ci:
