@@ -19,8 +19,10 @@ include mk/simchecks.mk
 # the project's own checks. The command's verdict is in its report, and a
 # failing own check fails the target.
 signoff: final
-	signoff run signoff/marsala_xbar.toml --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) checks fourstate scanshift
+	status=0; \
+	signoff run signoff/marsala_xbar.toml --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) -k checks fourstate scanshift || status=1; \
+	exit $$status
 
 # Landing checks, as .ci/run runs them
 ci:
