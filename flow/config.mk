@@ -100,7 +100,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route_pre.tcl
 # takes the edges that remain over.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -allow_congestion
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/detail_route_post.tcl
 export PRE_FILLCELL_TCL = $(LAYOUT_DIR)/fill_pre.tcl
 
 # Runs

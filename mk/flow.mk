@@ -41,7 +41,8 @@ PLACE_SCRIPTS := flow/global_place_pre.tcl flow/padding.tcl flow/regions.tcl flo
 	flow/detail_place_pre.tcl \
 	flow/detail_place_post.tcl
 CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl
-ROUTE_SCRIPTS := flow/global_route_pre.tcl flow/fill_pre.tcl
+ROUTE_SCRIPTS := flow/global_route_pre.tcl flow/global_route_post.tcl flow/detail_route_post.tcl \
+	flow/fill_pre.tcl
 
 $(FLOW_RESULTS)/floorplan.scripts: $(FLOORPLAN_SCRIPTS)
 	mkdir -p $(FLOW_RESULTS)
@@ -74,8 +75,9 @@ place: floorplan $(FLOW_RESULTS)/place.scripts
 cts: place $(FLOW_RESULTS)/cts.scripts
 	$(FLOW_MAKE) cts
 
-# Global and detailed route, then the fill. Repair at global route is left
-# out while the placed timing holds (ROUTE_REPAIR=1 turns it on).
+# Global and detailed route, then the fill. The flow's own repair at global
+# route, hold included, is left out (ROUTE_REPAIR=1 turns it on), and
+# flow/global_route_post.tcl repairs setup.
 ROUTE_REPAIR ?= 0
 route: cts $(FLOW_RESULTS)/route.scripts
 	$(FLOW_MAKE) route SKIP_INCREMENTAL_REPAIR=$(if $(filter 1,$(ROUTE_REPAIR)),0,1)
