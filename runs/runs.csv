@@ -15,3 +15,17 @@ layout-8,grt,,,,69848,,,place_scheduling.rst,real
 layout-9,place,51.0,0.0,-9.9,,,10516.2,place_scheduling.rst,real
 layout-9,cts,4.2,0.0,8.6,,,11545.6,place_scheduling.rst,real
 layout-9,grt,,,,43633,,,place_scheduling.rst,real
+layout-10,place,38.9,0.0,,,,,route_sram_columns.rst,real
+layout-10,cts,-313.3,-126841.1,,,,,route_sram_columns.rst,real
+layout-10,grt,,,,147584,,,route_sram_columns.rst,real
+layout-11,place,38.0,0.0,,,,,route_sram_columns.rst,real
+layout-11,grt,,,,119414,,,route_sram_columns.rst,real
+layout-12,place,30.9,0.0,,,,,route_sram_columns.rst,real
+layout-12,cts,40.1,0.0,20.3,,,11040.3,route_sram_columns.rst,real
+layout-12,grt,,,,16476,,,route_sram_columns.rst,real
+layout-13,place,48.1,0.0,,,,,route_sram_columns.rst,real
+layout-13,cts,40.6,0.0,22.8,,,10865.4,route_sram_columns.rst,real
+layout-13,grt,-533.0,-47532.5,-26.8,7508,,10865.4,route_sram_columns.rst,real
+layout-13,grt-repair,-75.8,-179.0,4.9,12436,,11986.4,route_sram_columns.rst,real
+layout-13,grt-setup,10.4,0.0,-23.7,7428,,11111.5,route_sram_columns.rst,real
+layout-13,route,,,,,5252,11111.5,route_sram_columns.rst,real
