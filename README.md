@@ -22,13 +22,17 @@ checks pass. The design places with setup met at the slow corner and a trial
 clock tree within its insertion and skew limits. The first detailed route
 (layout-13) did not close: it ended with 5,252 router violations and 21 open
 nets, because the global route still overflows over the SRAM columns of
-outputs 2 and 3. Every sign-off check that needs a clean routed layout is
-open, and each stands in `signoff/pending` with its reason. The RTL is not
+outputs 2 and 3. One whole sign-off run was made on that layout
+(`runs/signoff_first.rst`). Setup met in both modes at every corner on
+extracted parasitics, and the function, equivalence and structure checks
+passed on the final netlist. The routing, DRC, LVS, static IR drop, hold at
+two scan inputs, slew on 29 pins, port buffers and the reset crossing did
+not, and each stands in `signoff/pending` with its figure. The RTL is not
 frozen yet.
 
 ## Targets and results
 
-The figures below come from commit 9640707 and the runs named in the last
+The figures below come from commit 9bb6bbd and the runs named in the last
 column (records in runs/). Layout figures before routing use placement
 parasitics, and SRAM paths rest on a typical-only timing view, so they are
 estimates.
@@ -38,8 +42,8 @@ estimates.
 | sustained throughput, uniform load | 94% or more | 100% (lowest of the four outputs) | bench `test=workload` |
 | request to grant, uncontended | 4 cycles | 4 cycles | bench `test=workload` |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 runs pass, 100% and 100%, 28 of 30 and 18 of 20 | landing run |
-| setup at SS, 5% OCV, 30 ps uncertainty | 0 ps or better | +48.1 ps placed, +40.6 ps after the trial tree, +10.4 ps at global route | layout-13 |
-| hold at SS | 0 ps or better | +22.8 ps after the trial tree; FF not yet reported | layout-13 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 0 ps or better | +48.1 ps placed, +40.6 ps after the trial tree, +10.4 ps at global route; met at every corner in sign-off | layout-13, first sign-off run |
+| hold at SS and FF | 0 ps or better | -12.3 ps worst (shift, FF), at one or two scan input endpoints per mode and corner | first sign-off run |
 | starting utilization | 46% | 45.8% at the floorplan | layout-13 |
 | aspect ratio | about 5:1 | 4.97:1, core 21,925 um2 | layout-13 |
 | SLVT share | 32% or less | 10.9% | layout-13 routed |
@@ -50,7 +54,7 @@ estimates.
 | clock nets on M6 and M7 above the leaf level | zero exceptions | 83 exceptions on 13 nets | layout-13 routed |
 | global route overflow | none | 7,428 tracks | layout-13 |
 | router violations | none | 5,252, with 21 open nets | layout-13 |
-| static IR drop, 2.5 mW per SRAM | 3% per rail | not measured yet | |
+| static IR drop, 2.5 mW per SRAM | 3% per rail | 8.49% on VDD, 7.54% on VSS, worst in the SRAM columns | first sign-off run |
 | placed cells | about 50,000 (planned) | 44,606 synthesized (8,431 um2), 61,041 after the tree with hold repair | synthesis at 5fefc6e, layout-13 |
 
 `OUTSTANDING` is 4, the value nearest the planned cell count. The planned
