@@ -6,8 +6,10 @@ layout-13 of ``route_sram_columns.rst``, in both modes and at every corner
 (``signoff run signoff/marsala_xbar.toml``). Its DEF and GDS come from a
 detailed route that stopped with 5,252 violations and 21 open nets, so the
 layout checks show the router's leftovers. The lines below are taken from
-the report, a few for each check that failed. The timing checks of clocks,
-constraints and exceptions had not reported when this was written.
+the report, a few for each check that failed. The run was stopped after 43
+minutes, while its timing audits at SS were still running in both modes, so
+clocks, constraints, exceptions and the run record were not judged and no
+verdict line was printed.
 
 Function, logic and netlist
 ---------------------------
