@@ -2,8 +2,9 @@
 # `make sim-NAME` the one whose +test is NAME.
 
 SIM_DIR := $(BUILD)/tb
-SIM_CELL_SOURCE := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_CELLS := $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELL_SOURCE := $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v
+SIM_CELLS := $(SIM_DIR)/cells/kit_cells.v
 SIM_DUT ?= $(wildcard rtl/*.sv) sim/fakeregfile_64x64.sv
 SIM_BENCH := tb/marsala_xbar_spec_pkg.sv tb/xbar_reference.sv tb/marsala_xbar_tb.sv
 SIM_INCLUDES := tb/marsala_xbar_tests.svh
@@ -12,11 +13,12 @@ SIM_PERIOD := 1.0
 
 .PHONY: sim sim-%
 
-# The clock gate wrapper names the L cell, whose model the kit ships only as R
+# The wrappers name L cells, whose models the kit ships only as R
 $(SIM_CELLS): $(SIM_CELL_SOURCE)
 	mkdir -p $(dir $@)
-	awk '/^primitive altos_latch \(/ {keep = 1} keep {print} /^endprimitive/ {if (keep) exit}' $< > $@
-	sed -n '/^module ICGx2_ASAP7_75t_R /,/^endmodule/p' $< | sed 's/ICGx2_ASAP7_75t_R/ICGx2_ASAP7_75t_L/' >> $@
+	awk '/^primitive altos_latch \(/ {keep = 1} keep {print} /^endprimitive/ {if (keep) exit}' $(word 1,$^) > $@
+	sed -n '/^module ICGx2_ASAP7_75t_R /,/^endmodule/p' $(word 1,$^) | sed 's/ICGx2_ASAP7_75t_R/ICGx2_ASAP7_75t_L/' >> $@
+	sed -n '/^module AO22x1_ASAP7_75t_R /,/^endmodule/p' $(word 2,$^) | sed 's/AO22x1_ASAP7_75t_R/AO22x1_ASAP7_75t_L/' >> $@
 
 $(SIM_BINARY): $(SIM_DUT) $(SIM_BENCH) $(SIM_INCLUDES) $(SIM_CELLS)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(NPROC) \
