@@ -31,9 +31,3 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, taken by the two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer is bypassed and rst_n is driven from scan_clk by the tester; scan flops load their scan input while scan_en is 1"
