@@ -53,7 +53,24 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAMs: the M5 straps that cross each one join its M4 supply pins.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
-  -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M5}
+# SRAMs: M5 straps across each SRAM, a pair every four periods of M7, join
+# its M4 supply pins and rise to M8. Each SRAM draws about 3.6 mA, and the
+# core straps alone cross it once or twice, which left 8.5% of drop at it.
+set sram_pitch [expr { 4 * $m7_period }]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $::env(SRAM_MASTER) } {
+    continue
+  }
+  set sram_left [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  set first [expr { $m7_free + ceil(($sram_left + 0.3 - $m7_free) / $m7_period) * $m7_period }]
+  set grid sram_[$inst getId]
+
+  # The grid takes a pattern, and the name holds brackets
+  regsub -all {[][\\.*+?(){}^$|]} [$inst getName] {\\&} pattern
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list "^$pattern\$"] \
+    -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing $m5_spacing -pitch $sram_pitch \
+    -offset [expr { $first - $sram_left }]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M8} -max_rows 1 -max_columns 1
+}
