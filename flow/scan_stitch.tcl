@@ -94,19 +94,58 @@ proc output_net { block iterm name } {
   return $net
 }
 
-lassign $::env(SCAN_OUT_BUFFER) buffer_name buffer_in buffer_out
+# The tie cell that held a scan output low, and the port buffer in front of
+# it, are left without loads once the port moves to its chain.
+proc remove_dead_drivers { net } {
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        return
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+          set next [$input getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Inside the core, level with the pin
+proc port_location { core box } {
+  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - 1000) }]
+  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - 1000) }]
+  return [list $x $y]
+}
+
+lassign $::env(SCAN_PORT_BUFFER) buffer_name buffer_in buffer_out
 set buffer_master [[ord::get_db] findMaster $buffer_name]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "# Scan chains in shift order, written by the layout flow after global placement"
 for { set k 0 } { $k < $chains } { incr k } {
   set order [lrange $flops [expr { $k * $count / $chains }] [expr { ($k + 1) * $count / $chains - 1 }]]
 
+  # Each scan input gets a buffer at its pin, like the other ports.
   set scan_in [$block findBTerm "scan_in\[$k\]"]
-  set net [$scan_in getNet]
-  if { $net == "NULL" } {
-    set net [odb::dbNet_create $block "scan_in\[$k\]"]
-    $scan_in connect $net
+  set in_net [$scan_in getNet]
+  if { $in_net == "NULL" } {
+    set in_net [odb::dbNet_create $block "scan_in\[$k\]"]
+    $scan_in connect $in_net
   }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$k"]
+  lassign [port_location $core [$scan_in getBBox]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm $buffer_in] connect $in_net
+  set net [odb::dbNet_create $block "scan_in_net_$k"]
+  [$buffer findITerm $buffer_out] connect $net
   set names {}
   foreach flop $order {
     set inst [lindex $flop 0]
@@ -120,17 +159,7 @@ for { set k 0 } { $k < $chains } { incr k } {
   set old_net [$scan_out getNet]
   if { $old_net != "NULL" } {
     $scan_out disconnect
-    set iterms [$old_net getITerms]
-    if { [llength [$old_net getBTerms]] == 0 && [llength $iterms] <= 1 } {
-      foreach iterm $iterms {
-        if { [[[$iterm getInst] getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH} } {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-      }
-      if { [llength [$old_net getITerms]] == 0 } {
-        odb::dbNet_destroy $old_net
-      }
-    }
+    remove_dead_drivers $old_net
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
   set last [lindex $order end 0]
