@@ -57,7 +57,7 @@ export SCAN_CHAINS = 32
 export SCAN_CHAIN_LIMIT = 600
 export SCAN_COLUMN = 2
 export SCAN_EXCLUDE = *reset_sync*
-export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -67,7 +67,9 @@ export MIN_CLK_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.60
-# Port registers sit at their pins and drive or take the pins directly.
+# Port registers sit at their pins and drive or take the pins directly. A
+# buffer at every port raised the global route's overflow from 6,333 to
+# 35,250 tracks, most of it along the north band.
 export DONT_BUFFER_PORTS = 1
 export OUTPUT_UNIT_MEMBERS = *u_output.*
 export SCHED_MEMBERS = u_sched.*
@@ -102,6 +104,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
   -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
+export PRE_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/detail_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/detail_route_post.tcl
 export PRE_FILLCELL_TCL = $(LAYOUT_DIR)/fill_pre.tcl
 

@@ -8,3 +8,8 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5-M7 0.05
+
+# Requests that only the router's own commands express
+if { [info exists ::env(ROUTE_REQUESTS_TCL)] } {
+  source $::env(ROUTE_REQUESTS_TCL)
+}
