@@ -49,3 +49,7 @@ FLOW_HOME=$(FLOW_HOME) $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS
 python3 tools/remove_output.py $(LAYOUT_NETLIST) $(SYNTH_DIR)/layout_noscan.v $(TOP) scan_out
 endef
 EQUIV_LAYOUT = $(call EQUIV_COMMAND,layout,$(SYNTH_DIR)/layout_noscan.v,$(SYNTH_DIR)/reference_noscan.v,constants: {scan_en: 0})
+
+# Extraction for the hand-off views keeps the parasitics of a layout with
+# opens or shorts only when VIEWS_ALLOW_FAULTS is 1
+VIEWS_EXTRACT_OPTIONS = $(if $(filter 1,$(VIEWS_ALLOW_FAULTS)),-allow_connection_faults)
