@@ -12,6 +12,7 @@ include mk/model.mk
 include mk/sim.mk
 include mk/synth.mk
 include mk/flow.mk
+include mk/views.mk
 include mk/checks.mk
 include mk/simchecks.mk
 
