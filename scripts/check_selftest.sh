@@ -1,5 +1,5 @@
 #!/bin/bash
-# Each layout check must pass on the good layouts and fail on every fault in tests/cases/checks
+# Each layout and views check must pass on the good inputs and fail on every fault in tests/cases/checks
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -9,12 +9,15 @@ cases=$root/tests/cases/checks/cases.txt
 
 mkdir -p "$folder/logs"
 python3 "$root/tests/cases/checks/make_layouts.py" "$folder" || { echo "layouts could not be made"; exit 1; }
+python3 "$root/tests/cases/checks/make_views.py" "$folder" || { echo "views could not be made"; exit 1; }
 
 run_case() {
   local number=$1 check=$2 layout=$3 settings=$4 expected=$5
   local log="$folder/logs/$number-$check-$layout.log"
   local options=(--def "$folder/$layout.def")
-  if [ "$check" = floorplan ]; then
+  if [ "$check" = views ]; then
+    options=(--views "$folder/views/$layout")
+  elif [ "$check" = floorplan ]; then
     options+=(--config "$folder/$settings")
   fi
   "$root/scripts/run_check.sh" "$check" "${options[@]}" > "$log" 2>&1

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Run one layout check: run_check.sh rules|floorplan|vt_share|clock_tree [options]
+# Run one check: run_check.sh rules|floorplan|vt_share|clock_tree|views [options]
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -37,8 +37,11 @@ case $check in
     done
     exec "$openroad" -exit -no_init -no_splash "$here/check_clock_tree.tcl"
     ;;
+  views)
+    exec python3 "$here/check_views.py" "$@"
+    ;;
   *)
-    echo "usage: run_check.sh rules|floorplan|vt_share|clock_tree [options]" >&2
+    echo "usage: run_check.sh rules|floorplan|vt_share|clock_tree|views [options]" >&2
     exit 2
     ;;
 esac
