@@ -21,55 +21,50 @@ only at RTL freeze.
 Hand-off views
 --------------
 
+``make views`` builds the final layout if needed and writes the views below
+into ``build/views/``. Each corner is written in a session of its own, so
+that the fast model does not take clock-to-output times of the slow one.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 16 24
+   :widths: 34 66
 
-   * - view
-     - file
-     - make target
-     - state
-   * - GDS
-     - ``build/flow/results/asap7/marsala_xbar/base/6_final.gds``
-     - none yet
-     - not built
-   * - LEF abstract
-     -
-     - none yet
-     - not built
-   * - Liberty timing model, SS and FF
-     -
-     - none yet
-     - not built
-   * - netlist
-     - ``build/synth/marsala_xbar.v`` after synthesis, and
-       ``3_place.v`` and ``marsala_xbar_scan.v`` (scan stitched) in the
-       flow's results after placement
-     - ``synth``, ``place``
-     - built. The routed netlist is not built.
-   * - SPEF
-     - ``6_final.spef`` in the flow's results
-     - none yet
-     - not built
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - none (source)
-     - in the repository
-   * - pin order
-     - ``build/flow/pin_order.csv``
-     - ``pin-order``
-     - built from the floorplan
-   * - rule report
-     - ``build/checks/rules.log``
-     - ``check-rules``
-     - not run yet on a routed layout
+   * - file
+     - contents
+   * - ``marsala_xbar.gds``
+     - the layout, with each SRAM as an empty cell
+   * - ``marsala_xbar.lef``
+     - the abstract, with the pins and supply straps
+   * - ``marsala_xbar.v``
+     - the routed netlist
+   * - ``marsala_xbar_slow.lib``, ``marsala_xbar_fast.lib``
+     - timing models in functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C)
+   * - ``marsala_xbar_slow.spef``, ``marsala_xbar_fast.spef``
+     - parasitics extracted from the routed layout
+   * - ``marsala_xbar_func.sdc``, ``marsala_xbar_shift.sdc``
+     - the constraints of both modes, as in ``constraints/``
 
-The top Makefile names ``final`` and ``views`` as the targets of ``make
-all``. The ``views`` target has no recipe yet, so the LEF abstract and the
-Liberty models cannot be built from this checkout, and the GDS and SPEF need
-the routed layout, which has not been built. The platform has no layout for
-``fakeregfile_64x64``, so the block's GDS will hold each SRAM as an empty
-cell, and the chip's merge must supply the macro's layout.
+The timing models carry the 5% OCV of the functional SDC. They are written
+without the SDC's input driver, because the model would otherwise count the
+driver into every arc, the clock's included. The platform has only a typical
+Liberty model of ``fakeregfile_64x64``, and both corners use it with a 10%
+derate, so every figure of the models that passes through an SRAM is an
+estimate. ASAP7 has one set of extraction rules, so both SPEF files hold the
+same parasitics.
+
+The abstract blocks every routing layer that the block uses over the whole
+die, except the reserved M6 and M7 tracks, which stay open between the wires
+on their neighbouring tracks. A layout with opens or shorts stops the
+extraction. ``make views VIEWS_ALLOW_FAULTS=1`` keeps its parasitics and
+gives early views, as for layout-13, which was routed with open nets. The
+platform has no layout for ``fakeregfile_64x64``, so the chip's merge must
+supply the macro's layout. ``make check-views`` checks that the ports of the
+abstract, the netlist and both models agree, and that every output is faster
+in the fast model than in the slow one.
+
+Other views for the neighbours are the pin order (`Pin order`_) and the rule
+report, ``build/checks/rules.log`` from ``make check-rules``.
 
 Clocks
 ------
@@ -294,8 +289,8 @@ every chain from the stitched netlist, and the test patterns must follow it.
 Open
 ----
 
-- No routed layout, so none of the views but the SDC, the netlists and the
-  pin order exists, and no figure here is signed off.
+- The views were built only from layout-13, whose routing left open nets,
+  so their parasitics and timing are early figures, and none is signed off.
 - The global route of layout-9 overflows on 43,633 tracks, mostly where
   east-west wiring crosses the SRAM columns, which leave only M6.
 - The clock tree is the flow's trial tree. The planned trunk from the west
