@@ -503,8 +503,14 @@ side. The ingress column is on the north edge and the egress column on the
 south, and clocks, reset and scan enter on the west edge. The outline script
 sizes the core from the synthesized netlist at 46% utilization. For the
 netlist of layout-9 that gave 335.5 x 67.5 um, inside a die of 339.8 x
-71.8 um. The core is fixed at RTL freeze from the measured cell area, which
-has not happened yet.
+71.8 um.
+
+The RTL was frozen at commit 403ed43, the last change that the first full
+pass called for (the reset bypass drawn as a kit cell, for the reset
+crossing). Synthesis of that commit measures 8,143.1 um2 of cells and
+1,872.6 um2 of SRAMs. At 46% utilization and 5:1 this fixes the core at
+329.99 x 66.42 um (21,918 um2) inside a die of 334.314 x 70.740 um. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -996,7 +1002,7 @@ Planned and measured
      - 4
    * - core outline
      - near 330 x 66 um
-     - 335.5 x 67.5 um (layout-9), frozen at RTL freeze
+     - 329.99 x 66.42 um, frozen at RTL freeze (commit 403ed43)
    * - SLVT share
      - at most 32%
      - 11% at the first synthesis, 17.6% placed and 12.6% after the trial

@@ -29,3 +29,8 @@ layout-13,grt,-533.0,-47532.5,-26.8,7508,,10865.4,route_sram_columns.rst,real
 layout-13,grt-repair,-75.8,-179.0,4.9,12436,,11986.4,route_sram_columns.rst,real
 layout-13,grt-setup,10.4,0.0,-23.7,7428,,11111.5,route_sram_columns.rst,real
 layout-13,route,,,,,5252,11111.5,route_sram_columns.rst,real
+layout-14a,cts,45.5,0.0,16.6,,,10933.8,layout14.rst,real
+layout-14a,grt,,,,41224,,10933.8,layout14.rst,real
+layout-14b,grt,,,,35250,,,layout14.rst,real
+layout-14,grt,,,,6333,,,layout14.rst,real
+layout-14,grt-setup,-38.1,,-3.2,,,,layout14.rst,real

@@ -16,19 +16,26 @@ the pairs of outputs 1 and 2.
 
 ## State
 
-The block is **not signed off**. The RTL, the specification, the models and
-the testbench are complete at full size, and the bench, coverage and mutant
-checks pass. The design places with setup met at the slow corner and a trial
+The block is **not signed off**. The RTL is frozen at commit 403ed43, with
+8,143.1 um2 of cells and a core of 329.99 x 66.42 um at 46% utilization
+(`doc/plan.rst`, Floorplan). The specification, the models and the
+testbench are complete at full size, and the bench, coverage and mutant
+checks pass. The design places with setup met at the slow corner and a
 clock tree within its insertion and skew limits. The first detailed route
 (layout-13) did not close: it ended with 5,252 router violations and 21 open
 nets, because the global route still overflows over the SRAM columns of
-outputs 2 and 3. One whole sign-off run was made on that layout
-(`runs/signoff_first.rst`). Setup met in both modes at every corner on
-extracted parasitics, and the function, equivalence and structure checks
-passed on the final netlist. The routing, DRC, LVS, static IR drop, hold at
-two scan inputs, slew on 29 pins, port buffers and the reset crossing did
-not, and each stands in `signoff/pending` with its figure. The RTL is not
-frozen yet.
+outputs 2 and 3.
+
+The whole sign-off ran to its verdict on layout-13 (`runs/signoff_second.rst`),
+which predates the freeze. It printed SIGNOFF FAIL after 190 minutes. Setup
+met in both modes at every corner on extracted parasitics, and the function,
+equivalence, structure, power and grid checks passed on the final netlist.
+Routing, DRC, LVS, static IR drop, hold at a scan input, slew on 29 pins,
+port buffers and the reset crossing did not. The timing audits behind the
+sdc, constrained, exceptions and clocks checks had not finished after 180
+minutes. Each miss stands in `signoff/pending` with its figure. The layout
+of the frozen RTL, with the reset bypass, an SRAM power grid and buffered
+scan inputs, is described in `runs/layout14.rst`.
 
 ## Targets and results
 
@@ -76,6 +83,7 @@ The test command is `make ci`. `.ci/run` installs what it uses and calls it.
 | `make signoff` | the layout to GDS, the whole sign-off command, and the project's own checks |
 | `make checks`, `make fourstate`, `make scanshift` | the project's own layout, four-state and scan shift checks |
 | `make pin-order` | the pin order for both neighbours |
+| `make views` | the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC) in build/views |
 
 The specification of the ports and registers is in `doc/interface.rst`, the
 plan with its floorplan and clocking in `doc/plan.rst`, the review table in
