@@ -104,8 +104,9 @@ Findings
        region is a T sized for a density of 0.75, 109 um wide in the middle
        band.
      - placed timing of layout-9 at SS, +51.0 ps with 25 to 30 gate levels
-       and 250 to 390 um of wire, +4.2 ps after the trial tree. Timing on
-       extracted wires is not run yet.
+       and 250 to 390 um of wire, +4.2 ps after the trial tree. On extracted wires of layout-13 the
+       whole sign-off measured +48.0 ps at SS, from ``u_sched.incoming_q``
+       to ``u_sched.mask_q`` (``runs/signoff_second.rst``).
    * - DR-8
      - Every sink is about 320 um of wire from the west pin, which gives 325
        to 375 ps of insertion against 350 ps. The default clock wire model
@@ -128,7 +129,9 @@ Findings
        from the mean, its hold time and 8 ps. The minimum was later lowered
        to 0 ps for R2-5.
      - hold cells on input port paths, 8,365 of 10,962 on the trial tree of
-       layout-9. Hold at FF in sign-off timing is not run yet.
+       layout-9. In the whole sign-off on layout-13, hold at FF
+       missed only at a scan input (-12.3 ps), which now has a port
+       buffer.
 
 Lesser points
 -------------
@@ -282,7 +285,7 @@ Layout
        after the grant, and ``CREDIT_LAG`` stays.
      - placed timing of layout-9 (every path meets), every bench run. The
        reference model still checks an earliest egress of 10 cycles, not 11.
-       Timing on extracted wires is not run yet.
+       Setup met at every corner on extracted wires of layout-13.
    * - LY-2
      - The global route of layout-9 overflows on 43,633 tracks, nearly all
        on M2, M4 and M6, and 82% of it over the columns of outputs 0, 1 and
