@@ -52,3 +52,20 @@ Global route
 Layout-14 routed globally with 6,333 tracks of overflow before repair. The
 setup repair on the global route's wires then ended at -38.1 ps of setup
 and -3.2 ps of hold at SS (estimates on the global route's wires).
+
+Detailed route
+--------------
+
+The detailed router ran for 32 minutes on 8 threads and stopped by itself
+with violations left, as on layout-13::
+
+   [WARNING DRT-9910] 4137 violations are left after 5 rounds; this call does not close the route.
+   [INFO DRT-9984] Why: the count falls too slowly to reach 0 (3821 to 3554 in 16 passes).
+
+That is 4,137 violations against 5,252 on layout-13. Nets were left open,
+so the flow stopped at its check for unrouted nets, and the routed database
+``5_2_route.odb`` was kept. The fill, the GDS and the final netlist of
+layout-14 were not made. The clock-layer rule, the reset crossing, hold at
+the scan inputs and the static drop with the SRAM grid were therefore not
+judged on this layout, and the sign-off figures in the pending list are
+still those of layout-13.

@@ -34,3 +34,4 @@ layout-14a,grt,,,,41224,,10933.8,layout14.rst,real
 layout-14b,grt,,,,35250,,,layout14.rst,real
 layout-14,grt,,,,6333,,,layout14.rst,real
 layout-14,grt-setup,-38.1,,-3.2,,,,layout14.rst,real
+layout-14,route,,,,,4137,,layout14.rst,real
