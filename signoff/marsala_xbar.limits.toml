@@ -65,3 +65,8 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_sustained_pct"
 min = 94
+
+# Outline fixed at RTL freeze: 46% utilization of the frozen netlist, about 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 23650
