@@ -46,6 +46,9 @@ export SRAM_MASTER = fakeregfile_64x64
 export SRAM_UNIT_PATTERN = output[^.]*?([0-9]+)
 export MACRO_PLACE_HALO = 1 1
 export SRAM_CHANNEL = 12
+# Outputs 1 and 2 sit 14 um further apart than (2o+1)W/8, so that the
+# scheduling unit fits between their pairs without wings over them
+export SRAM_MIDDLE_SPREAD = 14
 export SRAM_CLOCK_PINS = rclk wclk
 export SRAM_CLOCK_BUFFERS = $(foreach size,4 6f 8 12f,BUFx$(size)_ASAP7_75t_$(PRIMARY_VT_TAG))
 export TAPCELL_TCL = $(LAYOUT_DIR)/tapcell.tcl

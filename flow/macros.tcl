@@ -1,4 +1,5 @@
 # SRAM pairs on the south edge, each output's pair centred at (2o+1)W/8
+source $::env(LAYOUT_DIR)/outputs.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
@@ -26,7 +27,7 @@ dict for {unit names} $pairs {
   lassign [lsort -dictionary $names] west east
   set master [[$block findInst $west] getMaster]
   set width [ord::dbu_to_microns [$master getWidth]]
-  set center [expr { $core_left + (2 * $unit + 1) * $core_width / 8.0 }]
+  set center [output_center $unit $core_left $core_width]
   set west_x [expr { $center - $channel / 2.0 - $width }]
   set west_x [expr { $core_left + round(($west_x - $core_left) / $site_width) * $site_width }]
   set east_x [expr { $west_x + $width + $channel }]

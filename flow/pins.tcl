@@ -1,4 +1,5 @@
 # Port pins: ingress on the north edge, egress on the south, clock, reset and scan on the west
+source $::env(LAYOUT_DIR)/outputs.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
@@ -96,7 +97,7 @@ for { set o 0 } { $o < 4 } { incr o } {
     lappend names egr_mgmt
   }
   lappend names "egr_credit\[$o\]"
-  set center [expr { $core_left + (2 * $o + 1) * $core_width / 8.0 }]
+  set center [output_center $o $core_left $core_width]
   place_row $names [expr { $center - $channel / 2.0 }] [expr { $center + $channel / 2.0 }] 0
 }
 place_row egr_ready [expr { $core_left + $core_width / 2.0 - 1 }] \

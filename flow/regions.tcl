@@ -196,8 +196,9 @@ set sched_south [lindex $boxes 0]
 
 # Far chain registers in a strip along the bottom of the middle band, on
 # either side of the scheduling unit and within the middle half of the row.
-# The strip is as high as the registers need at CHAIN_REGISTER_DENSITY, since
-# no other cell may be placed in a region.
+# Each register takes the strip on the side of the output that it feeds.
+# Each strip is as high as its registers need at CHAIN_REGISTER_DENSITY,
+# since no other cell may be placed in a region.
 set quarter [expr { ([$core xMax] - [$core xMin]) / 4 }]
 set bar_left $x0
 set bar_right $x1
@@ -205,16 +206,26 @@ foreach box $boxes {
   set bar_left [expr { min($bar_left, [lindex $box 0]) }]
   set bar_right [expr { max($bar_right, [lindex $box 2]) }]
 }
-set west_width [expr { $bar_left - ([$core xMin] + $quarter) }]
-set east_width [expr { [$core xMax] - $quarter - $bar_right }]
+set east_registers {}
+set west_registers {}
+foreach inst [dict get $members chain_registers] {
+  if { [regexp {g_output\\?\[([0-9]+)\\?\]} [$inst getName] -> output] && $output >= $middle } {
+    lappend east_registers $inst
+  } else {
+    lappend west_registers $inst
+  }
+}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set strip [expr { [cell_area [dict get $members chain_registers]] / $::env(CHAIN_REGISTER_DENSITY) \
-  / ($west_width + $east_width) }]
+set west_width [expr { $bar_left - ([$core xMin] + $quarter) }]
+set strip [expr { [cell_area $west_registers] / $::env(CHAIN_REGISTER_DENSITY) / $west_width }]
 set strip [expr { int(ceil($strip / $row_height)) * $row_height }]
-add_region $block chain_registers [list \
-  [list [expr { round([$core xMin] + $quarter) }] $middle_bottom $bar_left [expr { $middle_bottom + $strip }]] \
-  [list $bar_right $middle_bottom [expr { round([$core xMax] - $quarter) }] [expr { $middle_bottom + $strip }]]] \
-  [dict get $members chain_registers]
+add_region $block chain_registers_west [list [list [expr { round([$core xMin] + $quarter) }] \
+  $middle_bottom $bar_left [expr { $middle_bottom + $strip }]]] $west_registers
+set east_width [expr { [$core xMax] - $quarter - $bar_right }]
+set strip [expr { [cell_area $east_registers] / $::env(CHAIN_REGISTER_DENSITY) / $east_width }]
+set strip [expr { int(ceil($strip / $row_height)) * $row_height }]
+add_region $block chain_registers_east [list [list $bar_right $middle_bottom \
+  [expr { round([$core xMax] - $quarter) }] [expr { $middle_bottom + $strip }]]] $east_registers
 
 # Management unit at the west end of the middle band, beside and over the
 # cap of output 0

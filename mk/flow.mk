@@ -36,7 +36,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/cells.tcl flow/parasitics.tcl flow/outline.tcl \
 	flow/pins.tcl flow/floorplan_post.tcl flow/reserved_tracks.tcl flow/scan_swap.tcl \
-	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_post.tcl
+	flow/macros.tcl flow/outputs.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_post.tcl
 PLACE_SCRIPTS := flow/global_place_pre.tcl flow/padding.tcl flow/regions.tcl flow/scan_stitch.tcl \
 	flow/detail_place_pre.tcl \
 	flow/detail_place_post.tcl

@@ -249,7 +249,7 @@ def pin_edge_side(sram):
     return "east" if mean > (box[0] + box[2]) / 2 else "west"
 
 
-def check_macro_placement(report, args, block, units, srams):
+def check_macro_placement(report, args, block, units, srams, settings):
     if len(srams) != args.macros or args.macros % 2:
         report.fail("macro_orientation", "macros can't be paired by output")
         return
@@ -275,6 +275,10 @@ def check_macro_placement(report, args, block, units, srams):
             problems.append("the pair overlaps")
         centre = (left.getBBox().xMin() + right.getBBox().xMax()) / 2
         target = core.xMin() + (2 * output + 1) * width / 8
+        # The two middle outputs stand apart by the flow's spread
+        if settings is not None and settings.get("SRAM_MIDDLE_SPREAD") and output in (1, 2):
+            spread = units.dbu(float(settings["SRAM_MIDDLE_SPREAD"]))
+            target += spread if output == 2 else -spread
         if abs(centre - target) > args.centre_tolerance * width:
             problems.append(f"pair centre {units.um(centre):.3f} um is more than "
                             f"{units.um(args.centre_tolerance * width):.3f} um from {units.um(target):.3f} um")
@@ -513,7 +517,8 @@ def check_routing_layers(report, settings):
 
 
 SETTINGS = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "CORE_UTILIZATION",
-            "FLOORPLAN_UTILIZATION", "DIE_AREA", "CORE_AREA", "SCAN_CHAINS", "SCAN_CHAIN_LIMIT"]
+            "FLOORPLAN_UTILIZATION", "DIE_AREA", "CORE_AREA", "SCAN_CHAINS", "SCAN_CHAIN_LIMIT",
+            "SRAM_MIDDLE_SPREAD"]
 
 
 def main(report, args):
@@ -531,7 +536,7 @@ def main(report, args):
     srams = sram_instances(report, args, block)
     check_keepouts(report, args, block, units, srams, settings)
     check_rows(report, args, block, units, srams)
-    check_macro_placement(report, args, block, units, srams)
+    check_macro_placement(report, args, block, units, srams, settings)
     check_pins(report, args, block, units)
     check_scan_chains(report, args, design, block, liberty, settings)
     if settings is not None:
