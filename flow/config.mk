@@ -88,7 +88,11 @@ export CHAIN_REGISTER_MEMBERS = *far_partial_q*
 export CHAIN_REGISTER_DENSITY = 0.50
 export NORTH_BAND = 16
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place_pre.tcl
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place_post.tcl
+# A buffer at each port that meets logic, at its pin
+export PORT_BUFFER_INPUT = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
+export PORT_BUFFER_OUTPUT = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
+export PORT_BUFFER_SKIP = clk
 export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place_post.tcl
 

@@ -38,6 +38,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/cells.tcl flow/parasitics.tcl flow/outl
 	flow/pins.tcl flow/floorplan_post.tcl flow/reserved_tracks.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/outputs.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_post.tcl
 PLACE_SCRIPTS := flow/global_place_pre.tcl flow/padding.tcl flow/regions.tcl flow/scan_stitch.tcl \
+	flow/global_place_post.tcl flow/port_buffers.tcl \
 	flow/detail_place_pre.tcl \
 	flow/detail_place_post.tcl
 CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl
