@@ -105,10 +105,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route_pre.tcl
-# The global route ends with its overflow reported, and the detailed router
-# takes the edges that remain over.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-  -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/detail_route_pre.tcl
