@@ -534,10 +534,12 @@ RTL changes need a reason from a report, a review or a failing test.
        edge, and the scheduling unit between the pairs of outputs 1 and 2
 
 Output ``o`` is centred at x = (2o+1)W/8, on the boundary between mux groups
-2o and 2o+1. Each SRAM stands upright (8.36 x 28 um, pins on one long edge on
-M4). The west SRAM of a pair (``u_sram_high``) is mirrored, so both pin edges
-face a channel of 12 um that holds the write stage and the egress reader. A
-pair is 28.7 um wide, and each SRAM is placed on the site grid.
+2o and 2o+1, except that outputs 1 and 2 stand 14 um further out
+(``SRAM_MIDDLE_SPREAD``), so that the scheduling unit fits between their
+pairs (see below). Each SRAM stands upright (8.36 x 28 um, pins on one long
+edge on M4). The west SRAM of a pair (``u_sram_high``) is mirrored, so both
+pin edges face a channel of 12 um that holds the write stage and the egress
+reader. A pair is 28.7 um wide, and each SRAM is placed on the site grid.
 
 Each output gathers the half of the row that holds it, its near part, from
 both sides, and the other half, its far part, through a chain that runs
@@ -550,35 +552,37 @@ path crosses more than four mux groups.
    :widths: 9 13 17 17 17 27
 
    * - output
-     - centre (W = 335.5 um)
+     - centre (W = 329.99 um)
      - SRAM pair
      - near part, running east
      - near part, running west
      - far part, and the group that registers it
    * - 0
-     - 41.9 um
-     - 27.6 to 56.3 um
+     - 43.4 um
+     - 29.1 to 57.8 um
      - group 0
      - groups 3 to 1
      - groups 7 to 4, group 4
    * - 1
-     - 125.8 um
-     - 111.5 to 140.2 um
+     - 111.9 um
+     - 97.5 to 126.2 um
      - groups 0 to 2
      - group 3
      - groups 7 to 4, group 4
    * - 2
-     - 209.7 um
-     - 195.3 to 224.0 um
+     - 222.4 um
+     - 208.1 to 236.8 um
      - group 4
      - groups 7 to 5
      - groups 0 to 3, group 3
    * - 3
-     - 293.6 um
-     - 279.2 to 307.9 um
+     - 290.9 um
+     - 276.5 to 305.3 um
      - groups 4 to 6
      - group 7
      - groups 0 to 3, group 3
+
+Positions are from the west die edge, with the core starting at 2.16 um.
 
 Placement regions keep the units where the data flow wants them. The slices
 have the north band. Each output unit has a region over its SRAM pair, 32 um
@@ -591,17 +595,29 @@ unnamed gates out of the regions, and the placed WNS fell to -306.6 ps
 the run records).
 
 The scheduling unit sits at the middle of the row, so its requests and
-grants travel at most about 170 um east or west. Its region is a T. The stem
-fills the 51.1 um between the pairs of outputs 1 and 2, 2 um inside them,
-from the south edge up to the north band. Where that cannot hold the unit's
-cells at a density of 0.75 (``SCHED_DENSITY``), the region widens in the
-middle band over the two pairs, to 109 um in layout-9. The unit turned out
-more than twice the planned size (Sizes and margins), and at the flow's
-density of 0.60 the bar was 157 um wide and the loop missed by 113 ps even
-with setup repair on the placement (layout-8). At 0.75 the loop meets its
-cycle, at +51.0 ps at placement and +4.2 ps after the trial tree, with 25 to
-30 gate levels and 250 to 390 um of wire on its worst paths (layout-9,
-placement parasitics, DR-7).
+grants travel at most about 170 um east or west. Its region is one block
+between the pairs of outputs 1 and 2, 2 um inside them, from the south edge
+to 4 um below the north band (``SCHED_GAP``), at a density of 0.75
+(``SCHED_DENSITY``). The unit turned out more than twice the planned size
+(Sizes and margins), and at the flow's density of 0.60 its loop missed by
+113 ps even with setup repair on the placement (layout-8). At 0.75 the loop
+meets its cycle (layout-9, placement parasitics, DR-7).
+
+With the pairs at (2o+1)W/8 the gap between them was 51.1 um, and the region
+needed wings of 38.5 um over both pairs in the middle band. The wings took
+the middle band where mux groups 3 and 4 and their chain registers belong,
+and pushed that logic up to 70 um east and west. The global route then
+overflowed on 6,333 tracks, nearly all of it east and west over the SRAM
+columns of outputs 2 and 3, where only the bands above the SRAMs and M6 run
+east and west (layout-14). With outputs 1 and 2 moved 14 um apart the block
+is 77.8 um wide and needs no wings, and the overflow fell to 85 tracks on the
+same netlist (layout-15, Global route overflow and the scheduling unit's
+wings, in the run records).
+
+The far chain registers of each output take a strip at the bottom of the
+middle band on that output's side of the scheduling unit, within the middle
+half of the row. Group 3's registers, which feed outputs 2 and 3, are in the
+east strip, and group 4's in the west.
 
 No row between a macro and the core edge is shorter than 14 um, because
 shorter rows beside a macro get no well taps from the tap insertion. The rows
@@ -715,9 +731,12 @@ Timing budget
 Setup is checked at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty, and
 hold there and at FF with 8 ps. Port budgets count from the mean clock
 arrival at the port registers (``at_mean_arrival`` in the SDC). Every port
-register sits at its pin and drives or takes the pin directly, behind at
-most the ready qualification and, for beats, the framing check, so the flow
-adds no port buffers.
+register sits at its pin. A port that meets only registers drives or takes
+them directly. A port that meets logic, such as a request or framing input
+that is qualified before its register, or an output that the block also reads,
+gets a buffer at its pin (``flow/port_buffers.tcl``), BUFx2 on inputs and BUFx4
+on outputs. Buffering every port instead raised the global route overflow
+from 6,333 to 35,250 tracks (layout-14b).
 
 .. list-table::
    :header-rows: 1

@@ -35,3 +35,7 @@ layout-14b,grt,,,,35250,,,layout14.rst,real
 layout-14,grt,,,,6333,,,layout14.rst,real
 layout-14,grt-setup,-38.1,,-3.2,,,,layout14.rst,real
 layout-14,route,,,,,4137,,layout14.rst,real
+layout-15a,grt,-120.6,,-7.4,14977,,,layout15.rst,real
+layout-15b,grt,18.7,,-12.5,64,,,layout15.rst,real
+layout-15c,grt,25.6,,-13.5,65,,,layout15.rst,real
+layout-15d,grt,17.7,,-0.1,85,,,layout15.rst,real
