@@ -46,7 +46,7 @@ export SRAM_MASTER = fakeregfile_64x64
 export SRAM_UNIT_PATTERN = output[^.]*?([0-9]+)
 export MACRO_PLACE_HALO = 1 1
 export SRAM_CHANNEL = 12
-# Outputs 1 and 2 sit 14 um further apart than (2o+1)W/8, so that the
+# Outputs 1 and 2 each move 14 um outward from (2o+1)W/8, so that the
 # scheduling unit fits between their pairs without wings over them
 export SRAM_MIDDLE_SPREAD = 14
 export SRAM_CLOCK_PINS = rclk wclk

@@ -1,4 +1,4 @@
-# SRAM pairs on the south edge, each output's pair centred at (2o+1)W/8
+# SRAM pairs on the south edge, each output's pair at its centre from outputs.tcl
 source $::env(LAYOUT_DIR)/outputs.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]

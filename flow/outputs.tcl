@@ -1,5 +1,5 @@
 # Centre of output o on the south edge. Outputs sit at (2o+1)W/8, and the
-# two middle outputs move SRAM_MIDDLE_SPREAD um apart from there, so that the
+# two middle outputs each move SRAM_MIDDLE_SPREAD um outward from there, so that the
 # scheduling unit between them needs no wings over their SRAM pairs.
 proc output_center { o core_left core_width } {
   set center [expr { $core_left + (2 * $o + 1) * $core_width / 8.0 }]

@@ -52,12 +52,15 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm $input_out] connect $inner
     incr inputs
   } else {
+    # The port keeps its net, so netlist and parasitics name it alike.
     set buffer [odb::dbInst_create $block $output_master "port_buffer_$name"]
-    set outer [odb::dbNet_create $block "port_net_$name"]
-    $bterm disconnect
-    $bterm connect $outer
-    [$buffer findITerm $output_in] connect $net
-    [$buffer findITerm $output_out] connect $outer
+    set inner [odb::dbNet_create $block "port_net_$name"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm $output_in] connect $inner
+    [$buffer findITerm $output_out] connect $net
     incr outputs
   }
   $buffer setLocation $x $y

@@ -186,6 +186,8 @@ set shortfall [expr { $needed - ($x1 - $x0) * $height }]
 set middle_bottom [expr { max([dict get $output_top [lindex $units [expr { $middle - 1 }]]], \
   [dict get $output_top [lindex $units $middle]]) }]
 if { $shortfall > 0 && $middle_bottom < $sched_top } {
+  utl::warn FLW 913 [format "The scheduling unit needs %.0f um2 more than the gap between the pairs holds, so its region gets wings over them" \
+    [expr { $shortfall / double($um * $um) }]]
   set middle_width [expr { ($x1 - $x0) + $shortfall / ($sched_top - $middle_bottom) }]
   set center [expr { ($x0 + $x1) / 2 }]
   lappend boxes [list [expr { round($center - $middle_width / 2) }] $middle_bottom $x0 $sched_top]
@@ -209,11 +211,17 @@ foreach box $boxes {
 set east_registers {}
 set west_registers {}
 foreach inst [dict get $members chain_registers] {
-  if { [regexp {g_output\\?\[([0-9]+)\\?\]} [$inst getName] -> output] && $output >= $middle } {
+  if { ![regexp {g_output\\?\[([0-9]+)\\?\]} [$inst getName] -> output] } {
+    utl::error FLW 911 "No output in the chain register name [$inst getName]"
+  }
+  if { $output >= $middle } {
     lappend east_registers $inst
   } else {
     lappend west_registers $inst
   }
+}
+if { [llength $east_registers] == 0 || [llength $east_registers] != [llength $west_registers] } {
+  utl::error FLW 912 "Chain registers split [llength $west_registers] west and [llength $east_registers] east"
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set west_width [expr { $bar_left - ([$core xMin] + $quarter) }]
