@@ -7,6 +7,9 @@ export ROUTE_REQUESTS_TCL := $(abspath tools/route_requests.tcl)
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
+# Version as printed, which counts as an input of synthesis
+SYNTH_TOOL_VERSION = $(shell $(SYNTH_TOOL) --version 2>&1 | head -n 1)
+
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
