@@ -8,6 +8,7 @@ NPROC ?= 8
 all: final
 
 include tools/tools.mk
+include mk/stamps.mk
 include mk/model.mk
 include mk/sim.mk
 include mk/synth.mk

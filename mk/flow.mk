@@ -12,7 +12,9 @@ FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD)/synth/$(TOP).v)
 FLOW_SDC ?= $(abspath constraints/func.sdc)
 
 # The netlist comes from synthesis, so the flow's own synthesis outputs are
-# marked as up to date with -o.
+# marked as up to date with -o. The flow would restart a stage on the date
+# of a script that it reads, so the scripts are marked as old too, and the
+# stamps below restart the stages by content instead.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(FLOW_WORK) \
@@ -21,20 +23,10 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(FLOW_SDC) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v \
-	-o $(FLOW_RESULTS)/1_2_yosys.sdc
+	-o $(FLOW_RESULTS)/1_2_yosys.sdc \
+	$(foreach script,$(FLOW_SCRIPTS),-o $(abspath $(script)))
 
-# A changed input restarts the flow at the stage that reads it.
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
-	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
-	rm -f $(FLOW_RESULTS)/1_synth.odb
-
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
-	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
-	rm -f $(FLOW_RESULTS)/1_synth.odb
-
-FLOORPLAN_SCRIPTS := flow/config.mk flow/cells.tcl flow/parasitics.tcl flow/outline.tcl \
+FLOORPLAN_SCRIPTS := flow/cells.tcl flow/parasitics.tcl flow/outline.tcl \
 	flow/pins.tcl flow/floorplan_post.tcl flow/reserved_tracks.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_post.tcl
 PLACE_SCRIPTS := flow/global_place_pre.tcl flow/padding.tcl flow/regions.tcl flow/scan_stitch.tcl \
@@ -43,23 +35,58 @@ PLACE_SCRIPTS := flow/global_place_pre.tcl flow/padding.tcl flow/regions.tcl flo
 CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl
 ROUTE_SCRIPTS := flow/clock_nets.tcl flow/detail_route_pre.tcl $(ROUTE_REQUESTS_TCL) flow/global_route_pre.tcl flow/global_route_post.tcl flow/detail_route_post.tcl \
 	flow/fill_pre.tcl
+FLOW_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
-$(FLOW_RESULTS)/floorplan.scripts: $(FLOORPLAN_SCRIPTS)
+# Stage stamps
+# The settings file counts for the floorplan, but for its Routing section,
+# which counts for the route alone. The floorplan's repair reads the slack
+# margins of the Clock tree section, so the earlier sections stay with it.
+FLOW_TOOL_VERSION = $(shell $(PNR_EXE) -version 2>&1 | head -n 1)
+
+$(STAMP_DIR)/flow_inputs.sha256: $(FLOW_NETLIST) FORCE
+	+@$(STAMP) $@ --files $(FLOW_NETLIST) $(FLOW_SDC)
+
+$(STAMP_DIR)/floorplan.sha256: FORCE
+	+@$(STAMP) $@ --files $(FLOORPLAN_SCRIPTS) --config flow/config.mk --leave Routing --ignore NUM_CORES \
+	  --setting $(call quote,layout_tool=$(PNR_EXE) $(FLOW_TOOL_VERSION))
+
+$(STAMP_DIR)/place.sha256: FORCE
+	+@$(STAMP) $@ --files $(PLACE_SCRIPTS)
+
+$(STAMP_DIR)/cts.sha256: FORCE
+	+@$(STAMP) $@ --files $(CTS_SCRIPTS)
+
+$(STAMP_DIR)/route.sha256: FORCE
+	+@$(STAMP) $@ --files $(ROUTE_SCRIPTS) --config flow/config.mk --take Routing \
+	  --setting ROUTE_REPAIR=$(ROUTE_REPAIR)
+
+# A changed input restarts the flow at the stage that reads it.
+$(FLOW_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/flow_inputs.sha256
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(STAMP_DIR)/flow_inputs.sha256
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_SDC) $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/floorplan.scripts: $(STAMP_DIR)/floorplan.sha256
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 	touch $@
 
-$(FLOW_RESULTS)/place.scripts: $(PLACE_SCRIPTS)
+$(FLOW_RESULTS)/place.scripts: $(STAMP_DIR)/place.sha256
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
 
-$(FLOW_RESULTS)/cts.scripts: $(CTS_SCRIPTS)
+$(FLOW_RESULTS)/cts.scripts: $(STAMP_DIR)/cts.sha256
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
 
-$(FLOW_RESULTS)/route.scripts: $(ROUTE_SCRIPTS)
+$(FLOW_RESULTS)/route.scripts: $(STAMP_DIR)/route.sha256
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@

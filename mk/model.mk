@@ -10,10 +10,15 @@ MODEL_TIME_LIMIT ?= 300
 
 model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODELS)))
 
-$(MODEL_DIR)/%.c: model/%.m
+MODEL_OPTIONS = --deadlock-detection stuck --pack-state off --threads $(MODEL_THREADS)
+
+$(addprefix $(STAMP_DIR)/model_,$(addsuffix .sha256,$(MODELS))): $(STAMP_DIR)/model_%.sha256: FORCE
+	+@$(STAMP) $@ --files model/$*.m --setting $(call quote,options=$(MODEL_OPTIONS))
+
+$(MODEL_DIR)/%.c: $(STAMP_DIR)/model_%.sha256
 	@command -v rumur >/dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
-	rumur --deadlock-detection stuck --pack-state off --threads $(MODEL_THREADS) --output $@ $<
+	rumur $(MODEL_OPTIONS) --output $@ model/$*.m
 
 $(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
 	gcc -std=c11 -O2 -mcx16 -o $@ $< -lpthread

@@ -20,9 +20,14 @@ $(SIM_CELLS): $(SIM_CELL_SOURCE)
 	sed -n '/^module ICGx2_ASAP7_75t_R /,/^endmodule/p' $(word 1,$^) | sed 's/ICGx2_ASAP7_75t_R/ICGx2_ASAP7_75t_L/' >> $@
 	sed -n '/^module AO22x1_ASAP7_75t_R /,/^endmodule/p' $(word 2,$^) | sed 's/AO22x1_ASAP7_75t_R/AO22x1_ASAP7_75t_L/' >> $@
 
-$(SIM_BINARY): $(SIM_DUT) $(SIM_BENCH) $(SIM_INCLUDES) $(SIM_CELLS)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(NPROC) \
-	  --top-module marsala_xbar_tb -Itb --Mdir $(SIM_DIR)/obj -o Vmarsala_xbar_tb \
+SIM_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module marsala_xbar_tb -Itb
+
+$(STAMP_DIR)/sim.sha256: FORCE
+	+@$(STAMP) $@ --files $(SIM_DUT) $(SIM_BENCH) $(SIM_INCLUDES) \
+	  --setting $(call quote,options=$(SIM_OPTIONS)) --setting $(call quote,version=$(shell verilator --version))
+
+$(SIM_BINARY): $(STAMP_DIR)/sim.sha256 $(SIM_CELLS)
+	verilator $(SIM_OPTIONS) --build-jobs $(NPROC) --Mdir $(SIM_DIR)/obj -o Vmarsala_xbar_tb \
 	  $(SIM_CELLS) $(SIM_DUT) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 || (tail -40 $(SIM_DIR)/build.log; exit 1)
 
 # One run: its log, its time, and its last line

@@ -31,9 +31,9 @@ check-views:
 
 # The models are written from the functional SDC without its input drivers,
 # because write_timing_model would count the driver into every arc.
-$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+$(VIEWS_WORK)/func_model.sdc: $(STAMP_DIR)/constraints.sha256
 	mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/func.sdc > $@
 	! grep -q set_driving_cell $@
 
 # $(call views_run,script,log name,variables)
@@ -45,10 +45,20 @@ endef
 $(VIEWS_WORK)/%: FLOW_CORES = $(VIEWS_CORES)
 .SECONDARY: $(addprefix $(VIEWS_WORK)/$(TOP)_,$(foreach corner,$(VIEWS_CORNERS),$(corner).lib $(corner).spef))
 
+# Stamps of the scripts and options
+$(STAMP_DIR)/constraints.sha256: FORCE
+	+@$(STAMP) $@ --files constraints/func.sdc constraints/shift.sdc
+
+$(STAMP_DIR)/views.sha256: FORCE
+	+@$(STAMP) $@ --files flow/views.tcl --setting $(call quote,extract=$(VIEWS_EXTRACT_OPTIONS))
+
+$(STAMP_DIR)/views_lef.sha256: FORCE
+	+@$(STAMP) $@ --files flow/views_lef.tcl flow/reserved_lef.py $(VIEWS_TECH_LEF)
+
 # One session per corner, since with both corners loaded the fast model
 # takes the slow corner's clock-to-output times.
 $(VIEWS_WORK)/$(TOP)_%.lib $(VIEWS_WORK)/$(TOP)_%.spef: $(FLOW_RESULTS)/6_final.odb \
-		$(VIEWS_WORK)/func_model.sdc flow/views.tcl
+		$(VIEWS_WORK)/func_model.sdc $(STAMP_DIR)/views.sha256
 	mkdir -p $(VIEWS_WORK)
 	$(call views_run,flow/views.tcl,$*,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc \
 	  VIEWS_EXTRACT_OPTIONS='$(VIEWS_EXTRACT_OPTIONS)')
@@ -56,7 +66,7 @@ $(VIEWS_WORK)/$(TOP)_%.lib $(VIEWS_WORK)/$(TOP)_%.spef: $(FLOW_RESULTS)/6_final.
 # The abstract blocks every layer in use, and the reserved M6 and M7 tracks
 # are opened in it afterwards for the chip's routes.
 $(VIEWS_WORK)/$(TOP).lef: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def \
-		flow/views_lef.tcl flow/reserved_lef.py
+		$(STAMP_DIR)/views_lef.sha256
 	mkdir -p $(VIEWS_WORK)
 	$(call views_run,flow/views_lef.tcl,lef)
 	python3 flow/reserved_lef.py $(VIEWS_WORK)/$(TOP)_abstract.lef $@ \
@@ -71,9 +81,9 @@ $(VIEWS_DIR)/$(TOP).v: $(FLOW_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(STAMP_DIR)/constraints.sha256
 	mkdir -p $(@D)
-	cp $< $@
+	cp constraints/$*.sdc $@
 
 $(VIEWS_DIR)/$(TOP)%: $(VIEWS_WORK)/$(TOP)%
 	mkdir -p $(@D)

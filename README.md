@@ -79,7 +79,7 @@ The test command is `make ci`. `.ci/run` installs what it uses and calls it.
 | `make sim` | every bench run on the RTL |
 | `make model` | the two Murphi models, outside CI (needs the rumur package) |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
-| `make floorplan place cts route final` | the layout flow, stage by stage, each stage restarting only when its inputs change |
+| `make floorplan place cts route final` | the layout flow, stage by stage, each stage restarting only when the content of its inputs or settings changes (stamps in build/stamps) |
 | `make signoff` | the layout to GDS, the whole sign-off command, and the project's own checks |
 | `make checks`, `make fourstate`, `make scanshift` | the project's own layout, four-state and scan shift checks |
 | `make pin-order` | the pin order for both neighbours |
