@@ -500,10 +500,10 @@ Floorplan
 
 The outline is about 5:1, wide east to west, with a neighbour on each long
 side. The ingress column is on the north edge and the egress column on the
-south, and clocks, reset and scan enter on the west edge. The outline script
-sizes the core from the synthesized netlist at 46% utilization. For the
-netlist of layout-9 that gave 335.5 x 67.5 um, inside a die of 339.8 x
-71.8 um.
+south, and clocks, reset and scan enter on the west edge. Until RTL freeze
+the outline script sized the core from the synthesized netlist at 46%
+utilization. For the netlist of layout-9 that gave 335.5 x 67.5 um, inside a
+die of 339.8 x 71.8 um.
 
 The RTL was frozen at commit 403ed43, the last change that the first full
 pass called for (the reset bypass drawn as a kit cell, for the reset
@@ -511,6 +511,17 @@ crossing). Synthesis of that commit measures 8,143.1 um2 of cells and
 1,872.6 um2 of SRAMs. At 46% utilization and 5:1 this fixes the core at
 329.99 x 66.42 um (21,918 um2) inside a die of 334.314 x 70.740 um. Later
 RTL changes need a reason from a report, a review or a failing test.
+
+Since the freeze the flow settings carry these two sizes
+(``OUTLINE_CORE_SIZE`` and ``OUTLINE_DIE_SIZE``). The outline script rounds
+the core up to whole sites and whole pairs of rows, which gives 6,111 sites
+of 0.054 um (329.994 um) by 123 row pairs (66.42 um), adds the 2.16 um
+margin on each side, and stops the floorplan unless the die comes out at
+exactly 334.314 x 70.740 um. It no longer reads the netlist for the size,
+and only reports the share of the core that the netlist's cells take
+(45.7% for the frozen netlist). The floorplan check fails on any other die
+or core, and on a utilization setting that would size the outline from the
+netlist again.
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +647,7 @@ buffers, which the channel provides.
        ``scan_out`` beside its strip
 
 The pin order is written out for both neighbours by ``make pin-order``, from
-the floorplan. The integration notes describe the file.
+the final layout. The integration notes describe the file.
 
 Layers, rules and power
 -----------------------
@@ -867,10 +878,11 @@ height at 5:1, sqrt(21,460 / 5)            65.5 um
 width, 5 x 65.5                            327.6 um
 =========================================  ==================
 
-This gave a core near 330 x 66 um. The outline script computes the same
-figure from the synthesized netlist, counting every flip-flop as its scan
-twin and adding the padding of every cell that gets it, and rounds the height
-to whole pairs of rows. For the netlist of layout-9 it gave 335.5 x 67.5 um
+This gave a core near 330 x 66 um. Until RTL freeze the outline script
+computed the same figure from the synthesized netlist, counting every
+flip-flop as its scan twin and adding the padding of every cell that gets
+it, and rounded the height to whole pairs of rows. For the netlist of
+layout-9 it gave 335.5 x 67.5 um
 (22,646 um2), and the placed design used 46.4% of it. The three bands
 (16 + 19.5 + 32 um) fill the height, and the south band is set by the 28 um
 SRAMs.

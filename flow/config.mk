@@ -36,8 +36,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp* AOI*xp* INVxp* MAJIxp* 
 export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/parasitics.tcl
 
 # Floorplan
-export FLOORPLAN_UTILIZATION = 46
-export FLOORPLAN_ASPECT = 5
+# Outline fixed at RTL freeze, 46% utilization at 5:1 for the frozen netlist
+export OUTLINE_CORE_SIZE = 329.99 66.42
+export OUTLINE_DIE_SIZE = 334.314 70.740
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan_post.tcl
