@@ -24,6 +24,10 @@ def add_arguments(parser):
     parser.add_argument("--utilization", type=float, default=46.0, help="starting utilization, percent")
     parser.add_argument("--core-tolerance", type=float, default=5.0,
                         help="core area against measured cells at the starting utilization, percent")
+    parser.add_argument("--core-size", type=float, nargs=2, default=[329.99, 66.42],
+                        help="core frozen at RTL freeze, um, before it is rounded up to whole sites and row pairs")
+    parser.add_argument("--die-size", type=float, nargs=2, default=[334.314, 70.740],
+                        help="die frozen at RTL freeze, um")
     parser.add_argument("--aspect", type=float, default=5.0)
     parser.add_argument("--aspect-tolerance", type=float, default=10.0, help="percent")
     parser.add_argument("--macros", type=int, default=8)
@@ -86,7 +90,7 @@ def floorplan_area(path, block, units):
     return area
 
 
-def check_outline(report, args, block, units, settings):
+def check_outline(report, args, block, units):
     core = block.getCoreArea()
     width = units.um(core.dx())
     height = units.um(core.dy())
@@ -119,19 +123,55 @@ def check_outline(report, args, block, units, settings):
     report.result("utilization", abs(deviation) <= args.core_tolerance,
                   f"{100.0 * start_area / core_area:.2f}% with padding at {stage}; the core is {deviation:+.1f}% against "
                   f"{planned:.1f} um2 for {args.utilization:g}% (tolerance {args.core_tolerance:g}%)")
-    if settings is not None:
-        names = [name for name in ("FLOORPLAN_UTILIZATION", "CORE_UTILIZATION") if settings.get(name)]
-        for name in names:
-            report.result("utilization", abs(float(settings[name]) - args.utilization) < 1e-6,
-                          f"flow setting {name} = {settings[name]}")
-        if not names:
-            report.info("utilization", f"outline set directly: DIE_AREA {settings.get('DIE_AREA') or '-'}, "
-                        f"CORE_AREA {settings.get('CORE_AREA') or '-'}")
     aspect = width / height
     error = 100.0 * (aspect / args.aspect - 1.0)
     report.result("aspect_ratio", abs(error) <= args.aspect_tolerance,
                   f"core {aspect:.2f}:1, {error:+.1f}% from {args.aspect:g}:1 "
                   f"(tolerance {args.aspect_tolerance:g}%)")
+
+
+def round_up(value, step):
+    return -(-value // step) * step
+
+
+def check_frozen_outline(report, args, block, units, settings):
+    """Die and core exactly as frozen, the core on whole sites and row pairs in the middle of the die"""
+    die = common.rect_tuple(block.getDieArea())
+    core = common.rect_tuple(block.getCoreArea())
+    site = list(block.getRows())[0].getSite()
+    frozen_core = (round_up(units.dbu(args.core_size[0]), site.getWidth()),
+                   round_up(units.dbu(args.core_size[1]), 2 * site.getHeight()))
+    frozen_die = (units.dbu(args.die_size[0]), units.dbu(args.die_size[1]))
+    die_size = (die[2] - die[0], die[3] - die[1])
+    core_size = (core[2] - core[0], core[3] - core[1])
+    problems = []
+    if die[:2] != (0, 0):
+        problems.append(f"the die starts at {units.point(die[0], die[1])}")
+    if die_size != frozen_die:
+        problems.append(f"the die is not the frozen {units.um(frozen_die[0]):.3f} x {units.um(frozen_die[1]):.3f} um")
+    if core_size != frozen_core:
+        problems.append(f"the core is not the frozen {units.um(frozen_core[0]):.3f} x "
+                        f"{units.um(frozen_core[1]):.3f} um")
+    if core[0] - die[0] != die[2] - core[2] or core[1] - die[1] != die[3] - core[3]:
+        problems.append("the core is off the middle of the die")
+    report.result("outline", not problems,
+                  f"die {units.um(die_size[0]):.3f} x {units.um(die_size[1]):.3f} um, core "
+                  f"{units.um(core_size[0]):.3f} x {units.um(core_size[1]):.3f} um at {units.point(core[0], core[1])}"
+                  + ("; " + "; ".join(problems) if problems else ", as frozen at RTL freeze"))
+
+    if settings is None:
+        return
+    for name, frozen in (("OUTLINE_CORE_SIZE", args.core_size), ("OUTLINE_DIE_SIZE", args.die_size)):
+        try:
+            values = [float(value) for value in settings[name].split()]
+        except ValueError:
+            values = []
+        report.result("outline", len(values) == 2 and all(abs(a - b) < 1e-9 for a, b in zip(values, frozen)),
+                      f"flow setting {name} = {settings[name] or '-'} (frozen {frozen[0]:g} {frozen[1]:g})")
+    for name in ("FLOORPLAN_UTILIZATION", "CORE_UTILIZATION"):
+        if settings[name]:
+            report.fail("outline", f"flow setting {name} = {settings[name]} would size the outline "
+                        "from the netlist")
 
 
 # Macros: keep-outs, short rows and orientation
@@ -513,7 +553,7 @@ def check_routing_layers(report, settings):
 
 
 SETTINGS = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "CORE_UTILIZATION",
-            "FLOORPLAN_UTILIZATION", "DIE_AREA", "CORE_AREA", "SCAN_CHAINS", "SCAN_CHAIN_LIMIT"]
+            "FLOORPLAN_UTILIZATION", "OUTLINE_CORE_SIZE", "OUTLINE_DIE_SIZE", "SCAN_CHAINS", "SCAN_CHAIN_LIMIT"]
 
 
 def main(report, args):
@@ -527,7 +567,8 @@ def main(report, args):
     design, block = common.load_layout(report, args, liberty_groups=("SEQ", "INVBUF"))
     units = common.Units(block)
     liberty = common.LibertyPins(design)
-    check_outline(report, args, block, units, settings)
+    check_frozen_outline(report, args, block, units, settings)
+    check_outline(report, args, block, units)
     srams = sram_instances(report, args, block)
     check_keepouts(report, args, block, units, srams, settings)
     check_rows(report, args, block, units, srams)

@@ -27,10 +27,10 @@ PIN_OFFSET = {"A": (27, 135), "A1": (27, 135), "B1": (27, 135), "Y": (800, 234),
 
 
 class Layout:
-    def __init__(self, name, sites, rows):
+    def __init__(self, name, sites, rows, margin=MARGIN):
         self.name = name
-        self.core = (MARGIN, MARGIN, MARGIN + sites * SITE, MARGIN + rows * ROW)
-        self.die = (0, 0, self.core[2] + MARGIN, self.core[3] + MARGIN)
+        self.core = (margin, margin, margin + sites * SITE, margin + rows * ROW)
+        self.die = (0, 0, self.core[2] + margin, self.core[3] + margin)
         self.rows = rows
         self.sites = sites
         self.components = []
@@ -108,9 +108,11 @@ class Layout:
 
     # Routing on M6 and M7 with via stacks at the ends
 
-    def track(self, value, avoid=True, origin=0):
+    def track(self, value, avoid=True, origin=0, reserved=False):
         index = round((value - origin - TRACK_OFFSET) / TRACK_PITCH)
         while avoid and index % 4 == RESERVED:
+            index += 1
+        while reserved and index % 4 != RESERVED:
             index += 1
         return origin + TRACK_OFFSET + index * TRACK_PITCH
 
@@ -123,7 +125,7 @@ class Layout:
     def route_star(self, net, source, sinks, source_layer="M1", low_run=None, reserved_y=False):
         """M6 from the source's stack along its track, M7 down each sink's track"""
         statements = []
-        sx, sy = self.track(source[0]), self.track(source[1], avoid=not reserved_y)
+        sx, sy = self.track(source[0]), self.track(source[1], avoid=not reserved_y, reserved=reserved_y)
         statements += self.stack((sx, sy), source_layer)
         for point in sinks:
             tx, ty = self.track(point[0]), self.track(point[1])
@@ -190,14 +192,15 @@ class Layout:
 
 
 def crossbar(fault=None):
-    """A slice outline with eight SRAMs, scan chains and a routed clock top"""
-    rows = 173 if fault != "aspect" else 217
-    layout = Layout("marsala_xbar", 4320, rows)
+    """The frozen outline with eight SRAMs, scan chains and a routed clock top"""
+    sites = 6113 if fault == "outline" else 6111
+    rows = 308 if fault == "aspect" else 246
+    layout = Layout("marsala_xbar", sites, rows, margin=2160)
     core = layout.core
     width = core[2] - core[0]
 
     # SRAM pairs, pins facing the channel
-    shift = {"short_row": -2000}
+    shift = {"short_row": -13500}
     for output in range(4):
         centre = core[0] + (2 * output + 1) * width // 8 + (shift.get(fault, 0) if output == 0 else 0)
         lift = 5000 if fault == "macro_lifted" and output == 3 else 0
@@ -367,11 +370,12 @@ def clock_tree(fault=None):
     return layout
 
 
-def write_config(path, top_layer="M7"):
+def write_config(path, top_layer="M7", outline="export OUTLINE_CORE_SIZE = 329.99 66.42\n"
+                 "export OUTLINE_DIE_SIZE = 334.314 70.740\n"):
     with open(path, "w") as config:
         config.write("export PLATFORM = asap7\n"
                      "export DESIGN_NAME = marsala_xbar\n"
-                     "export CORE_UTILIZATION = 46\n"
+                     f"{outline}"
                      "export MIN_ROUTING_LAYER = M2\n"
                      f"export MAX_ROUTING_LAYER = {top_layer}\n"
                      "export MIN_CLK_ROUTING_LAYER = M6\n"
@@ -380,7 +384,7 @@ def write_config(path, top_layer="M7"):
                      "export SCAN_CHAIN_LIMIT = 600\n")
 
 
-CROSSBAR_FAULTS = ["clock_layer", "padding", "reserved_wire", "reserved_gap", "utilization", "aspect",
+CROSSBAR_FAULTS = ["clock_layer", "padding", "reserved_wire", "reserved_gap", "utilization", "outline", "aspect",
                    "keepout", "short_row", "pin_side", "pin_order", "macro_orientation", "macro_lifted",
                    "chain_long", "chain_broken", "unchained", "chains_31", "vt_share"]
 
@@ -402,6 +406,7 @@ def main():
 
     write_config(os.path.join(folder, "good.mk"))
     write_config(os.path.join(folder, "top_layer.mk"), top_layer="M8")
+    write_config(os.path.join(folder, "outline.mk"), outline="export FLOORPLAN_UTILIZATION = 46\n")
 
     # Layouts that can't be read must fail too
     with open(os.path.join(folder, "clock_good.def")) as good:
