@@ -220,27 +220,36 @@ of layout-9.
 Pin order
 ---------
 
-``make pin-order`` writes ``build/flow/pin_order.csv`` from the floorplan, for
-both neighbours. Its lines starting with ``#`` are comments, and the rest has
-these columns:
+``make pin-order`` writes ``build/flow/pin_order.csv`` from the final layout
+(``6_final.odb``), for both neighbours. The ingress column must match the
+north edge and the egress column the south edge, pin for pin in the same
+order and at the same x. ``PIN_ORDER_LAYOUT`` names another layout, a DEF
+or a database, and ``PIN_ORDER_FILE`` another output. The script stops
+without a file if any signal port lacks exactly one placed pin on a die
+edge. Its first lines, starting with ``#``, name the script and the layout
+that it read and give the die size. The rest has these columns:
 
-=========  ==============================================================
-column     contents
-=========  ==============================================================
-``edge``   ``north``, ``south`` or ``west``
-``order``  position along the edge from 0, west to east on the north and
-           south edges and south to north on the west edge
-``port``   the port bit, as in the netlist (``ing_data[675]``)
-``layer``  the pin's layer
-``x``      centre of the pin in um from the die's lower left corner
-``y``      the same, upwards
-=========  ==============================================================
+=============  ==============================================================
+column         contents
+=============  ==============================================================
+``edge``       ``north``, ``south`` or ``west``
+``order``      position along the edge from 0, west to east on the north and
+               south edges and south to north on the west edge
+``port``       the port bit, as in the netlist (``ing_data[675]``)
+``direction``  ``input`` or ``output``, as seen from this block
+``layer``      the pin's layer
+``x``          centre of the pin in um from the die's lower left corner
+``y``          the same, upwards
+``width``      the pin's size along the edge, in um
+``depth``      the pin's size into the die, in um
+=============  ==============================================================
 
 The north edge holds 4,739 pins, one group of 74 per input above its own
 slice, input 0 at the west end, on M5 with M3 where M5 is full. The south edge
 holds 274 pins, each output's group over the channel between its SRAMs, and
-the west edge 69 pins on M4. The file follows the outline, so it must be
-written again when the outline is frozen.
+the west edge 69 pins on M4 (layout-13, whose die was 334.422 um wide, before
+the outline was frozen). No copy is committed yet. The one for the
+neighbours is to be written from the final layout of the signed-off run.
 
 Power
 -----
@@ -301,4 +310,5 @@ Open
   estimates.
 - The share of the IR drop limit between the chip and the block must be
   agreed with chip integration.
-- The outline, the pin order and the scan chains change until RTL freeze.
+- The outline is frozen, but the pin order and the scan chains change until
+  the final layout.

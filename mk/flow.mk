@@ -122,11 +122,16 @@ global-route: cts $(FLOW_RESULTS)/route.scripts
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef 16 | tee $(FLOW_REPORTS)/congestion_bands.txt; \
 	exit $${status:-0}
 
-# Pin order for the neighbours, from the floorplan
+# Pin order for the neighbours, from the final layout. PIN_ORDER_LAYOUT may
+# name the DEF or the database of another run, which is then read as it is.
 .PHONY: pin-order flow-report flow-picture global-route
-pin-order: floorplan
-	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/pin_order.tcl) \
-	  PIN_ORDER_FILE=$(FLOW_WORK)/pin_order.csv
+PIN_ORDER_LAYOUT ?= $(FLOW_RESULTS)/6_final.odb
+PIN_ORDER_FILE ?= $(FLOW_WORK)/pin_order.csv
+pin-order: $(PIN_ORDER_LAYOUT)
+	rm -f $(PIN_ORDER_FILE)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/pin_order.tcl) RUN_LOG_NAME_STEM=pin_order \
+	  PIN_ORDER_LAYOUT=$(abspath $(PIN_ORDER_LAYOUT)) PIN_ORDER_FILE=$(abspath $(PIN_ORDER_FILE))
+	@test -s $(PIN_ORDER_FILE) || { echo "pin order not written, see the log pin_order.log"; exit 1; }
 
 # Placed timing at the slow corner, with the worst paths by unit, and pictures
 FLOW_REPORT_STAGE ?= 3_place

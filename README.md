@@ -82,7 +82,7 @@ The test command is `make ci`. `.ci/run` installs what it uses and calls it.
 | `make floorplan place cts route final` | the layout flow, stage by stage, each stage restarting only when the content of its inputs or settings changes (stamps in build/stamps) |
 | `make signoff` | the layout to GDS, the whole sign-off command, and the project's own checks |
 | `make checks`, `make fourstate`, `make scanshift` | the project's own layout, four-state and scan shift checks |
-| `make pin-order` | the pin order for both neighbours |
+| `make pin-order` | the pin order for both neighbours, from the final layout |
 | `make views` | the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC) in build/views |
 
 The specification of the ports and registers is in `doc/interface.rst`, the
