@@ -11,10 +11,13 @@ floorplan, budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards), recomputed its budgets, and reported only the
 faults they could show with a failing case. The plan was then fixed. A second
 review of the corrected plan, done the same way, found five more cases. Two
-more rows come from the layout runs.
+more rows come from the layout runs, and the last table holds the findings of
+the review of the first full pass, with one independent review of the
+floorplan change that followed.
 
 The tables list the first review's findings (DR), its lesser points (L), the
-second review's cases (R2) and the layout's findings (LY). The last column
+second review's cases (R2), the layout's findings (LY) and the closure
+review's findings (CL). The last column
 names what covers each row: bench runs by their ``test`` name, the two Murphi
 models, the project's checks by their make target, and layout runs by their
 name in the run records. Every bench run named passes on the RTL with
@@ -100,9 +103,10 @@ Findings
        160 to 250 um and adds 100 to 200 ps of wire to its one-cycle loop.
      - medium
      - The unit is placed between the SRAM pairs of outputs 1 and 2,
-       reaching up into the middle band. It came out at 2,819 um2, so its
-       region is a T sized for a density of 0.75, 109 um wide in the middle
-       band.
+       reaching up into the middle band. It came out at 2,819 um2. Its
+       region was first a T sized for a density of 0.75, 109 um wide in the
+       middle band. Since layout-15 outputs 1 and 2 each stand 14 um further
+       out, and the region is one block of 77.8 x 42.5 um (CL-1).
      - placed timing of layout-9 at SS, +51.0 ps with 25 to 30 gate levels
        and 250 to 390 um of wire, +4.2 ps after the trial tree. On extracted wires of layout-13 the
        whole sign-off measured +48.0 ps at SS, from ``u_sched.incoming_q``
@@ -295,3 +299,97 @@ Layout
      - high
      - Open. The routing work on layout-9 is in progress.
      - the global route of layout-9 and every later one
+
+Closure review
+--------------
+
+The first full pass, routed and signed off once with misses, was reviewed
+for the causes of its misses. CL-11 is the independent review of the
+floorplan change made for CL-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - CL-1
+     - Detailed routing started from a global route with 6,333 tracks of
+       overflow (``-allow_congestion``) and left 4,137 violations, which
+       showed as the routing, DRC, LVS and parasitics misses (layout-14).
+     - high
+     - The scheduling unit's wings over the pairs of outputs 1 and 2 had
+       pushed mux groups 3 and 4 out of the middle band. Outputs 1 and 2
+       each move 14 um outward so the unit needs no wings, and each far
+       chain register sits on its output's side. ``-allow_congestion`` is
+       gone from the flow.
+     - layout-15 (85 tracks over the adjusted capacity, none short of
+       tracks, and 0 violations after detailed routing)
+   * - CL-2
+     - The timing audit behind the sdc, constrained, exceptions and clocks
+       checks did not end within 180 minutes in either mode.
+     - high
+     - Not run yet.
+     - not run yet
+   * - CL-3
+     - 347 ports met logic with no buffer, and buffering all 5,014 ports
+       raised the overflow from 6,333 to 35,250 tracks.
+     - high
+     - A buffer at the pin of each port that meets logic, 511 in all
+       (``flow/port_buffers.tcl``). Ports that meet only registers keep
+       their direct connection.
+     - layout-15d (overflow 85 tracks), sign-off electrical on layout-15
+   * - CL-4
+     - About 8,400 hold cells on the input port paths in the north band.
+     - medium
+     - Not run yet.
+     - not run yet
+   * - CL-5
+     - The clock tree is the flow's stock builder, not the planned trunk,
+       with 72.1 ps of skew and 83 clock-layer exceptions.
+     - high
+     - Not run yet.
+     - ``make checks`` on layout-15, clock layers 0 exceptions, skew 58.3 ps
+       at SS on the flow's parasitics
+   * - CL-6
+     - Static IR drop 8.49% on VDD and 7.54% on VSS against 3%.
+     - high
+     - Not run yet.
+     - not run yet
+   * - CL-7
+     - The outline was recomputed from each netlist at 46%.
+     - medium
+     - The frozen core and die are in ``flow/config.mk``, and the outline
+       script stops on any other die (FLW-920).
+     - ``make check-floorplan`` (outline item), with two failing cases in
+       the check self-test
+   * - CL-8
+     - Flow stages restarted by file date.
+     - medium
+     - Each stage has a stamp of the sha256 of its inputs and settings,
+       rewritten only when they change (``scripts/stamp.py``).
+     - the stamp runs in the tools notes
+   * - CL-9
+     - The pending row on the locked cell figure is not a miss.
+     - low
+     - Row removed. The locked figure is a ceiling.
+     - signoff/pending
+   * - CL-10
+     - Four mutants survive.
+     - medium
+     - Not run yet.
+     - not run yet
+   * - CL-11
+     - Review of the CL-1 change. A buffered output port lost its net's
+       name to the netlist writer, an unmatched far register went west
+       without a word, the wings could come back silently, and the plan's
+       far-part budget and the floorplan check's centre tolerance had not
+       followed the move.
+     - high
+     - The port keeps its net. The flow stops on an unmatched chain
+       register (FLW-911, FLW-912) and warns when wings are needed
+       (FLW-913). The plan gives the far part's two legs.
+     - layout-16

@@ -545,7 +545,7 @@ netlist again.
        edge, and the scheduling unit between the pairs of outputs 1 and 2
 
 Output ``o`` is centred at x = (2o+1)W/8, on the boundary between mux groups
-2o and 2o+1, except that outputs 1 and 2 stand 14 um further out
+2o and 2o+1, except that outputs 1 and 2 each stand 14 um further out
 (``SRAM_MIDDLE_SPREAD``), so that the scheduling unit fits between their
 pairs (see below). Each SRAM stands upright (8.36 x 28 um, pins on one long
 edge on M4). The west SRAM of a pair (``u_sram_high``) is mirrored, so both
@@ -614,16 +614,18 @@ to 4 um below the north band (``SCHED_GAP``), at a density of 0.75
 113 ps even with setup repair on the placement (layout-8). At 0.75 the loop
 meets its cycle (layout-9, placement parasitics, DR-7).
 
-With the pairs at (2o+1)W/8 the gap between them was 51.1 um, and the region
+With the pairs at (2o+1)W/8 the gap between them was 49.7 um, and the region
 needed wings of 38.5 um over both pairs in the middle band. The wings took
 the middle band where mux groups 3 and 4 and their chain registers belong,
 and pushed that logic up to 70 um east and west. The global route then
 overflowed on 6,333 tracks, nearly all of it east and west over the SRAM
 columns of outputs 2 and 3, where only the bands above the SRAMs and M6 run
-east and west (layout-14). With outputs 1 and 2 moved 14 um apart the block
-is 77.8 um wide and needs no wings, and the overflow fell to 85 tracks on the
-same netlist (layout-15, Global route overflow and the scheduling unit's
-wings, in the run records).
+east and west (layout-14). With outputs 1 and 2 each moved 14 um outward,
+the gap is 77.8 um wide and the region needs no wings. The overflow fell to
+85 tracks on the same netlist (layout-15, Global route overflow and the
+scheduling unit's wings, in the run records). The unit's cells fill 91% of
+the block's height at 0.75, and the flow warns (FLW-913) if the wings come
+back.
 
 The far chain registers of each output take a strip at the bottom of the
 middle band on that output's side of the scheduling unit, within the middle
@@ -775,11 +777,14 @@ from 6,333 to 35,250 tracks (layout-14b).
        resolution, slot check and pointer update, 25 to 30 gate levels on
        the worst placed paths
    * - slice beat register along the near part of a chain to the near part
-       register, or along the far part to the centre register
+       register
      - one cycle, at most four mux groups, about 170 um east or west and
        40 um south
-   * - centre register to the write register
-     - one cycle, up to about 170 um east or west
+   * - slice beat register along the far part to the far chain register
+     - one cycle, at most four mux groups and on to the strip on the
+       output's side, up to about 250 um east or west
+   * - far chain register to the write register
+     - one cycle, up to about 90 um east or west
    * - SRAM read to egress register
      - 218 ps access from the typical-only view plus 10% derate, 240 ps
        (an estimate)
@@ -801,8 +806,10 @@ trial tree (layout-5). That path ran from a select register with a fanout of
 the output unit's gated clock arrived 33 ps before the slice's.
 
 So every chain is now cut at the centre of the row. The far part is
-registered in the mux group next to the centre, group 4 for outputs 0 and 1
-and group 3 for outputs 2 and 3 (``far_partial_q``). The near part is
+registered next to the centre, by group 4 for outputs 0 and 1 and by group 3
+for outputs 2 and 3 (``far_partial_q``). The registers sit in a strip on the
+side of the output that they feed (Floorplan), so the first leg of a far
+part runs up to about 250 um and the second up to about 90 um. The near part is
 registered at the output unit (``near_partial_q``), so every beat passes
 exactly one chain register and every input keeps the same latency. The two
 registers add 525 flip-flops. The write register now holds beat k in g+5+k,

@@ -41,7 +41,7 @@ twice.
 Fixes
 -----
 
-* Outputs 1 and 2 stand 14 um further apart (``SRAM_MIDDLE_SPREAD``), so
+* Outputs 1 and 2 each move 14 um outward (``SRAM_MIDDLE_SPREAD``), so
   the gap between their pairs is 77.8 um wide and the scheduling unit's
   region is a single block of 77.8 x 42.5 um at its density of 0.75, with
   no wings. This moves the SRAM pairs and the egress pins of both outputs,
@@ -61,7 +61,7 @@ run    change from the row above                   overflow  demand      wire (u
 =====  ==========================================  ========  ==========  ============  =============  ==============
 14     pairs at (2o+1)W/8, region with wings       6,333     1,787,893   1,235,151     n/a            -38.1 / -3.2
 15a    14 with every far chain register west       14,977    1,937,400   1,341,921     32,905         -120.6 / -7.4
-15b    outputs 1 and 2 apart, no wings             64        1,400,480   960,390       226            +18.7 / -12.5
+15b    outputs 1 and 2 moved out, no wings         64        1,400,480   960,390       226            +18.7 / -12.5
 15c    15b with registers on their output's side   65        1,407,028   965,059       302            +25.6 / -13.5
 15d    15c with the 511 port buffers               85        1,430,576   980,958       299            +17.7 / -0.1
 =====  ==========================================  ========  ==========  ============  =============  ==============
@@ -79,3 +79,9 @@ The overflow left in 15d lies at the outer edges of the two middle pairs
 port buffers cost 20 tracks of overflow and 16,000 um of wire. Hold at
 global route moved from -13.5 to -0.1 ps with them; the paths behind that
 change were not read.
+
+On the global route's wires, before its setup repair, the worst path of 15d
+missed by 103.2 ps, into group 3's far chain register for output 2 (54
+endpoints). Those registers now sit in the east strip, so the far part's
+first leg is longer. The repair resized 3,931 cells and ended at +17.7 ps,
+with its worst path in the scheduling unit.

@@ -32,8 +32,9 @@ def add_arguments(parser):
     parser.add_argument("--aspect-tolerance", type=float, default=10.0, help="percent")
     parser.add_argument("--macros", type=int, default=8)
     parser.add_argument("--min-row-um", type=float, default=14.0)
-    parser.add_argument("--centre-tolerance", type=float, default=1.0 / 32,
-                        help="pair centre against (2o+1)W/8, as a share of the core width W")
+    parser.add_argument("--centre-tolerance", type=float, default=1.0 / 320,
+                        help="pair centre against its target, (2o+1)W/8 and the middle spread, "
+                        "as a share of the core width W")
     parser.add_argument("--chains", type=int, default=32)
     parser.add_argument("--max-chain", type=int, default=600)
     parser.add_argument("--unchained", default="*reset_sync*",

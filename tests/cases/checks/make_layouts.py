@@ -13,6 +13,8 @@ RESERVED = 2
 SRAM = "fakeregfile_64x64"
 SRAM_WIDTH = 8360
 SRAM_HEIGHT = 28000
+# Outputs 1 and 2 stand this far out of (2o+1)W/8
+SPREAD = 14000
 CHANNEL = 12000
 HALO = 2000
 
@@ -203,6 +205,7 @@ def crossbar(fault=None):
     shift = {"short_row": -13500}
     for output in range(4):
         centre = core[0] + (2 * output + 1) * width // 8 + (shift.get(fault, 0) if output == 0 else 0)
+        centre += {1: -SPREAD, 2: SPREAD}.get(output, 0)
         lift = 5000 if fault == "macro_lifted" and output == 3 else 0
         left = centre - CHANNEL // 2 - SRAM_WIDTH
         left_orient = "N" if fault == "macro_orientation" and output == 2 else "FN"
@@ -371,7 +374,7 @@ def clock_tree(fault=None):
 
 
 def write_config(path, top_layer="M7", outline="export OUTLINE_CORE_SIZE = 329.99 66.42\n"
-                 "export OUTLINE_DIE_SIZE = 334.314 70.740\n"):
+                 "export OUTLINE_DIE_SIZE = 334.314 70.740\n", spread=14):
     with open(path, "w") as config:
         config.write("export PLATFORM = asap7\n"
                      "export DESIGN_NAME = marsala_xbar\n"
@@ -381,7 +384,8 @@ def write_config(path, top_layer="M7", outline="export OUTLINE_CORE_SIZE = 329.9
                      "export MIN_CLK_ROUTING_LAYER = M6\n"
                      "export MACRO_PLACE_HALO = 2 2\n"
                      "export SCAN_CHAINS = 32\n"
-                     "export SCAN_CHAIN_LIMIT = 600\n")
+                     "export SCAN_CHAIN_LIMIT = 600\n"
+                     f"export SRAM_MIDDLE_SPREAD = {spread}\n")
 
 
 CROSSBAR_FAULTS = ["clock_layer", "padding", "reserved_wire", "reserved_gap", "utilization", "outline", "aspect",
@@ -407,6 +411,7 @@ def main():
     write_config(os.path.join(folder, "good.mk"))
     write_config(os.path.join(folder, "top_layer.mk"), top_layer="M8")
     write_config(os.path.join(folder, "outline.mk"), outline="export FLOORPLAN_UTILIZATION = 46\n")
+    write_config(os.path.join(folder, "no_spread.mk"), spread=0)
 
     # Layouts that can't be read must fail too
     with open(os.path.join(folder, "clock_good.def")) as good:
