@@ -33,8 +33,48 @@ set m5_spacing [expr { $m7_period - $m5_width }]
 set m8_width 1.6
 set m8_pitch [expr { 24 * $m6_period }]
 set m8_center [expr { $m6_free + ceil(($core_bottom + 1.0 - $m6_free) / $m6_period) * $m6_period }]
-set m8_offset [expr { $m8_center - $core_bottom }]
 set m8_spacing [expr { 11 * $m6_period - $m8_width }]
+
+# An M8 strap across the edge of an SRAM or of its halo meets the M5 straps
+# that end there only in part, and pdngen centres that stack on the part, off
+# the strap's centre line and on a reserved M6 track. So the straps move up
+# by whole M6 periods until none crosses such an edge.
+set sram_halo 1.0
+set core_top [ord::dbu_to_microns [$core yMax]]
+set sram_edges {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $::env(SRAM_MASTER) } {
+    continue
+  }
+  set bottom [ord::dbu_to_microns [[$inst getBBox] yMin]]
+  set top [ord::dbu_to_microns [[$inst getBBox] yMax]]
+  foreach edge [list [expr { $bottom - $sram_halo }] $bottom $top [expr { $top + $sram_halo }]] {
+    if { $edge > $core_bottom && $edge < $core_top } {
+      lappend sram_edges $edge
+    }
+  }
+}
+for { set shift 0 } { $shift < 24 } { incr shift } {
+  set m8_first [expr { $m8_center + $shift * $m6_period }]
+  set crossed 0
+  for { set center $m8_first } { $center < $core_top } { set center [expr { $center + $m8_pitch }] } {
+    foreach strap [list $center [expr { $center + $m8_spacing + $m8_width }]] {
+      foreach edge $sram_edges {
+        if { abs($edge - $strap) < $m8_width / 2 } {
+          set crossed 1
+        }
+      }
+    }
+  }
+  if { !$crossed } {
+    break
+  }
+}
+if { $crossed } {
+  error "no M8 strap offset clears the SRAM edges"
+}
+utl::report "M8 straps moved up by $shift M6 periods, clear of [llength $sram_edges] SRAM edges"
+set m8_offset [expr { $m8_first - $core_bottom }]
 
 set m9_width 1.6
 set m9_pitch [expr { 2 * $m5_pitch }]
@@ -68,7 +108,7 @@ foreach inst [$block getInsts] {
   # The grid takes a pattern, and the name holds brackets
   regsub -all {[][\\.*+?(){}^$|]} [$inst getName] {\\&} pattern
   define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list "^$pattern\$"] \
-    -halo {1.0 1.0 1.0 1.0}
+    -halo [lrepeat 4 $sram_halo]
   add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing $m5_spacing -pitch $sram_pitch \
     -offset [expr { $first - $sram_left }]
   add_pdn_connect -grid $grid -layers {M4 M5}
