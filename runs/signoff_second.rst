@@ -27,12 +27,12 @@ session ended within the 180 minutes that ``patience = 3`` allows::
                every time-out); see .../timing/func/SS/audit.log
 
 The audit goes through the ports one at a time. It had covered 4,147 of
-the 5,082 ports in functional mode and 3,796 in shift mode, at about 4 s a
-port, and then spent more than half an hour on ``ing_data[569]`` in
-functional mode. A likely cause is that ``test_mode`` selects the clock in
-the clock mux ahead of the registers that ``at_mean_arrival`` takes as its
-reference, which makes path searches from inputs very slow in the timer.
-This was not confirmed. The four checks stay open in ``signoff/pending``.
+the 5,082 ports in functional mode and 3,796 in shift mode, about 2.5 s a
+port. The audit's table is written in 4 KB blocks, so the port named last
+in it, ``ing_data[569]`` in functional mode, was no stall. Neither is the
+clock mux a cause. ``timing_audit.rst`` measured about 3 s for the search
+from each input, with or without the reference pin, which puts the whole
+audit at about 250 minutes. The four checks stay open in ``signoff/pending``.
 
 Other results
 -------------
