@@ -65,5 +65,7 @@ foreach bterm [$block getBTerms] {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # Timing repair removed three of them in layout-15
+  $buffer setDoNotTouch 1
 }
 utl::report "Port buffers: $inputs inputs and $outputs outputs that meet logic"

@@ -1,7 +1,9 @@
 # Sign-off of the crossbar slice, flat, on ASAP7
 include = "signoff/marsala_xbar.limits.toml"
 design = "design.json"
-patience = 3
+# The timing audit at SS needs about 250 minutes a mode (Cost of the timing
+# audit at SS on layout-13, in the run records)
+patience = 6
 
 [files]
 synth = "build/synth/marsala_xbar.v"
