@@ -106,9 +106,10 @@ held within one period in the SDC, and no hold check applies to it. In test
 mode the synchronizer is bypassed, and the tester drives ``rst_n`` from
 ``scan_clk``.
 
-``ing_ready`` and ``egr_ready`` fall at the first internal reset edge and rise
-``READY_DELAY`` (8) cycles after internal reset ends, so they are low for at
-least ten cycles. While a ready signal is low the block ignores every input
+``ing_ready`` and ``egr_ready`` fall two ``clk`` edges after the first edge
+that finds ``rst_n`` at 0, and rise ten edges after the first one that finds
+it at 1 (in test mode, with the synchronizer bypassed, at the edge itself and
+after eight edges of ``scan_clk``). They are low for at least twelve cycles. While a ready signal is low the block ignores every input
 behind it. The neighbours must act on a low ready within
 ``NEIGHBOUR_RESPONSE`` (4) cycles.
 

@@ -32,7 +32,7 @@ name                          value    meaning
 ``CREDIT_LAG``                8        grant on the pins to its ``ing_credit`` pulse
 ``EGRESS_CREDITS_MAX``        63       egress credits the slice can hold per output
 ``RESET_CYCLES``              4        shortest ``rst_n`` low time, in ``clk`` cycles
-``READY_DELAY``               8        cycles from the end of internal reset to ``ing_ready`` and ``egr_ready``
+``READY_DELAY``               8        sets when ``ing_ready`` and ``egr_ready`` rise after reset
 ``NEIGHBOUR_RESPONSE``        4        longest time a neighbour may take to act on a ready change
 ============================  =======  ==================================================
 
@@ -107,9 +107,19 @@ A request is one cycle with ``req_valid[i]`` at 1. It names an output on
 requests per input and output that have not been granted yet. An ingress must
 keep the number of its requests to output ``o`` that have not been granted,
 counted when it sends a new one and including it, at ``OUTSTANDING`` or below.
-A request that finds its counter already at ``OUTSTANDING`` is dropped, and
-``ERROR_FLAGS.REQUEST_OVERFLOW`` is set. Requests are never withdrawn: every
+Such a request is always accepted. Requests are never withdrawn: every
 accepted request is granted once.
+
+The slice decides a request in cycle t against the grants of the same input
+and output that are on the pins up to cycle t+``GRANT_LATENCY``. It counts the
+pair's accepted requests from before cycle t and takes away all of those
+grants. If fewer than ``OUTSTANDING`` remain, the request is accepted.
+Otherwise it is dropped, and ``ERROR_FLAGS.REQUEST_OVERFLOW`` is set. So a
+request that the ingress's own count would refuse is still accepted when a
+grant of the pair reaches the pins in time. For example, with four requests
+of input 7 for output 1 waiting and none of them granted by cycle t, a fifth
+request in cycle t is accepted if input 7 gets a grant for output 1 in cycle
+t+4, and dropped if the pair's next grant comes in cycle t+5.
 
 Input 0 asks for the management unit with ``req_mgmt``, in any cycle,
 independently of ``req_valid[0]``. At most one management request may wait for
@@ -167,11 +177,10 @@ case                                             outcome
 two outputs, or an output and the management     One target wins by a rotating priority over the five targets, which
 unit, pick the same free input in one cycle      moves past the winner each time a conflict is decided. The loser
                                                  tries again in the next cycle. The ingress must accept either order.
-a request for a pair whose counter is at         The request is dropped and flagged, unless a grant for the same pair
-``OUTSTANDING``                                  is decided in the cycle the request reaches the counter. That grant
-                                                 is counted first, so the request is then accepted. Seen from the
-                                                 pins, a request that keeps the ingress's own count within
-                                                 ``OUTSTANDING`` is always accepted.
+a request that finds ``OUTSTANDING`` requests    The pair's grants on the pins up to ``GRANT_LATENCY`` cycles after the
+of its pair waiting                              request are counted first. If one of them leaves fewer than
+                                                 ``OUTSTANDING`` waiting, the request is accepted, otherwise it is
+                                                 dropped and flagged (section Request link).
 a grant and a disable of the same output         A grant decided in the cycle in which the write to ``CONTROL``
                                                  executes stands. No data grant for the output is decided after it.
                                                  Every data grant for the output on the pins precedes the reply's
@@ -327,8 +336,17 @@ slice. It must stay low for at least ``RESET_CYCLES`` cycles of a running
 ``clk``, which gives every register at least two reset edges. Shorter pulses
 may be ignored or may reset the slice.
 
-``ing_ready`` and ``egr_ready`` fall at the first internal reset edge, stay
-low through reset, and rise ``READY_DELAY`` cycles after internal reset ends.
+``ing_ready`` and ``egr_ready`` follow ``rst_n`` at fixed distances. Take
+edge f as the first rising edge of ``clk`` at which ``rst_n`` is 0, and edge r
+as the first one after it at which ``rst_n`` is 1 again. A change of
+``rst_n`` inside the setup time of an edge may be taken at the next edge
+instead. The ready signals are 0 from cycle f+2 and are 1 again from cycle
+r+2+``READY_DELAY``, because the two synchronizer stages come first. In test
+mode the synchronizer is bypassed and the edges are those of ``scan_clk``, so
+ready is 0 from cycle f and 1 again from cycle r+``READY_DELAY``. With the
+shortest reset, ready is low for ``RESET_CYCLES`` + ``READY_DELAY`` cycles
+in either mode.
+
 While a ready signal is low the slice ignores every input behind it:
 requests, management requests and beats behind ``ing_ready``, and egress
 credits behind ``egr_ready``. No port accepts a transfer while the logic
@@ -346,13 +364,12 @@ The neighbours must react to ``ing_ready`` or ``egr_ready`` at 0 within
 ``NEIGHBOUR_RESPONSE`` cycles. An ingress then drops all its requests, grants
 and credit counts for the slice and sends nothing until ``ing_ready`` is 1
 again. An egress drops its credit state and, once ``egr_ready`` is 1, gives
-its credits again. Ready stays low for at least ten cycles, two internal reset edges and
-``READY_DELAY``. A transfer that a neighbour launched before it acted on the
-low ready reaches the slice's logic at most seven cycles after ready fell
-(one register stage in the neighbour, ``NEIGHBOUR_RESPONSE``, its output
-register and the slice's input register), so it always meets ready at 0 and
-is dropped. A request or credit sent in the
-first cycle with ready at 1 is accepted.
+its credits again. Ready stays low for at least twelve cycles. A transfer
+that a neighbour launched before it acted on the low ready reaches the
+slice's logic at most seven cycles after ready fell (one register stage in
+the neighbour, ``NEIGHBOUR_RESPONSE``, its output register and the slice's
+input register), so it always meets ready at 0 and is dropped. A request or
+credit sent in the first cycle with ready at 1 is accepted.
 
 Test mode
 ---------
