@@ -101,6 +101,7 @@ module marsala_xbar_tb;
   xbar_reference reference (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .req_valid(req_valid),
     .req_port(req_port),
     .req_mgmt(req_mgmt),
@@ -603,6 +604,12 @@ module marsala_xbar_tb;
   bit reset_seen = 0;
   bit booted = 0;
 
+  // Transfers driven in the first cycle with ready at 1
+  bit ready_before = 0;
+  bit first_ready_request = 0;
+  bit first_ready_mgmt = 0;
+  bit first_ready_credit = 0;
+
   always @(negedge clk) begin
     if (!rst_n) reset_seen = 1;
     if (reset_seen && rst_n && ing_ready && egr_ready) booted = 1;
@@ -614,6 +621,12 @@ module marsala_xbar_tb;
     drive_requests();
     drive_beats(cycle);
     drive_credits();
+    if (ing_ready && !ready_before) begin
+      first_ready_request = req_valid != '0;
+      first_ready_mgmt = req_mgmt;
+      first_ready_credit = egr_credit != '0;
+    end
+    ready_before = ing_ready;
   end
 
   // Stimulus helpers

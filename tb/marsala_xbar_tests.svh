@@ -172,6 +172,40 @@
     set_egress(EGRESS_RANDOM, 20, 500);
     wait_cycles(800);
     drain();
+
+    // Credits given while idle after traffic, once every output has sent its last cell and
+    // stored nothing, are kept as well
+    set_egress(EGRESS_WITHHOLD, 0, 0);
+    wait_cycles(50);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      held[o] = reference.held_credits(o);
+      egress_mode[o] = EGRESS_BUDGET;
+      egress_budget[o] = 3 + o;
+    end
+    wait_cycles(60);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      assert (reference.held_credits(o) == held[o] + 3 + o)
+      else bench_error($sformatf("output %0d holds %0d credits after %0d more were given while idle, expected %0d",
+                                 o, reference.held_credits(o), 3 + o, held[o] + 3 + o));
+      egress_mode[o] = EGRESS_WITHHOLD;
+    end
+    clear_totals();
+    for (int o = 0; o < OUTPUTS; o++) sent_before[o] = cells_out[o];
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 60; i++) begin
+      request_rate[i] = 1000;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        target[i][o] = 1;
+        budget[i][o] = 1;
+      end
+    end
+    wait_cycles(1200);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      assert (cells_out[o] - sent_before[o] == held[o] + 3 + o)
+      else bench_error($sformatf("output %0d sent %0d cells on %0d credits held while idle",
+                                 o, cells_out[o] - sent_before[o], held[o] + 3 + o));
+    end
+    drain();
     check_counters();
   endtask
 
@@ -302,10 +336,23 @@
     wait_cycles(20);
   endtask
 
+  // Requests of one pair, one every gap + 1 cycles, with nothing else in the slice
+  task automatic request_stream(int i, int o, int gap, int count);
+    for (int n = 0; n < count; n++) begin
+      force_request[i] = o;
+      wait_cycles(1 + gap);
+    end
+  endtask
+
   // Each protocol error on its own, counted and flagged, then cleared
   task automatic test_errors();
     int errors_expected;
     int sent_earlier;
+    int limit_accepted;
+    int limit_dropped;
+    int dropped;
+    int drop_cycles;
+    int missing;
     logic [7:0] tag_held [3];
     logic [7:0] status;
     logic [31:0] value;
@@ -328,6 +375,51 @@
     wait_cycles(100);
     assert (grant_count[5][3] == OUTSTANDING)
     else bench_error($sformatf("input 5 got %0d grants for %0d accepted requests", grant_count[5][3], OUTSTANDING));
+
+    // Streams that the ingress's own count would stop at OUTSTANDING. The model decides each
+    // request against the pair's grants on the pins up to GRANT_LATENCY after it, and the
+    // streams must show both edges: a request accepted on a grant exactly GRANT_LATENCY
+    // later, and one dropped with the grant a cycle after that.
+    drain();
+    limit_accepted = reference.limit_accepted;
+    limit_dropped = reference.limit_dropped;
+    dropped = reference.requests_dropped;
+    for (int gap = 0; gap < 4; gap++) begin
+      request_stream(12 + gap, gap, gap, 32);
+      drain();
+    end
+    dropped = reference.requests_dropped - dropped;
+    errors_expected += dropped;
+    $display("bench: request streams, %0d dropped, %0d accepted on a grant at the limit, %0d dropped a cycle short of one",
+             dropped, reference.limit_accepted - limit_accepted, reference.limit_dropped - limit_dropped);
+    assert (reference.limit_accepted > limit_accepted && reference.limit_dropped > limit_dropped)
+    else bench_error("request streams never reach both edges of the request limit");
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_REQUEST_OVERFLOW);
+    expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
+    expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_REQUEST_OVERFLOW, STATUS_DONE, 32'h0);
+
+    // Every pair in turn, four at a time on different outputs, with nine requests that end
+    // on the one accepted on its grant GRANT_LATENCY later. The four pairs drop in the same
+    // cycles, and PROTOCOL_ERRORS counts each such cycle once.
+    drop_cycles = reference.drop_cycles;
+    for (int r = 0; r < INPUTS; r++) begin
+      for (int n = 0; n < 2 * GRANT_LATENCY + 1; n++) begin
+        for (int o = 0; o < OUTPUTS; o++) force_request[(r + 16 * o) % INPUTS] = o;
+        wait_cycles(1);
+      end
+      drain();
+    end
+    errors_expected += reference.drop_cycles - drop_cycles;
+    missing = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < INPUTS; i++)
+      for (int o = 0; o < OUTPUTS; o++)
+        if (reference.limit_accepted_pair[i][o] == 0) missing++;
+    assert (missing == 0)
+    else bench_error($sformatf("%0d input and output pairs never take a request on a grant at the limit", missing));
+    expect_read(ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_REQUEST_OVERFLOW);
+    expect_read(ADDRESS_PROTOCOL_ERRORS, 32'(errors_expected));
+    expect_access(OPCODE_WRITE, ADDRESS_ERROR_FLAGS, 32'h1 << FLAG_REQUEST_OVERFLOW, STATUS_DONE, 32'h0);
 
     // Stray beats, the second while the flag is still set
     stray_request[7] = 1;
@@ -567,6 +659,9 @@
   // Minimum-length resets in mid-traffic, with late neighbours and an access in the first cycle
   task automatic test_reset();
     logic [31:0] value;
+    logic [7:0] status;
+    logic [7:0] tag;
+    int start;
     // The latest stale transfer leaves a neighbour that registers ready, takes
     // NEIGHBOUR_RESPONSE cycles to act and registers its outputs.
     neighbour_delay = NEIGHBOUR_RESPONSE + 3;
@@ -617,7 +712,9 @@
       repeat (RESET_CYCLES) @(negedge clk);
       rst_n = 1'b1;
 
-      // Exactly four cells per output with four credits, all from the first cycle of ready
+      // Exactly four cells per output with four credits, all from the first cycle of ready,
+      // and a register read sent in that cycle too, whose reply takes a fifth credit of
+      // output 0
       clear_totals();
       clear_counts();
       stray_request[11] = 0;
@@ -625,15 +722,25 @@
       stop_requests();
       for (int o = 0; o < OUTPUTS; o++) begin
         egress_mode[o] = EGRESS_BUDGET;
-        egress_budget[o] = 4;
+        egress_budget[o] = (o == 0) ? 5 : 4;
         request_rate[20 + o] = 1000;
         target[20 + o][o] = 4;
         budget[20 + o][o] = 4;
       end
+      start = cycle;
+      while (!ingress_silent && cycle - start < 2 * NEIGHBOUR_RESPONSE + READY_DELAY) @(posedge clk);
+      tag = mgmt_send(OPCODE_READ, ADDRESS_CONTROL, 32'h0, FRAMING_GOOD);
       wait_ready();
       stale_request_input = -1;
       stale_credit = 0;
-      wait_cycles(150);
+      wait_cycles(2);
+      assert (first_ready_request && first_ready_credit && first_ready_mgmt)
+      else bench_error($sformatf("first cycle of ready carries request %0b, credit %0b, management request %0b, expected all",
+                                 first_ready_request, first_ready_credit, first_ready_mgmt));
+      wait_cycles(148);
+      mgmt_wait(tag, status, value);
+      assert (status == STATUS_DONE && value == CONTROL_RESET)
+      else bench_error($sformatf("read of CONTROL sent in the first cycle of ready gives status %02h value %08h", status, value));
       for (int o = 0; o < OUTPUTS; o++) begin
         assert (cells_out[o] == 4)
         else bench_error($sformatf("output %0d sent %0d cells after reset, expected 4", o, cells_out[o]));
@@ -795,9 +902,7 @@
     uniform_load(1, 4, 400);
     wait_cycles(600);
     read_register(ADDRESS_CELLS_IN, value);
-    rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(negedge clk);
-    rst_n = 1'b1;
+    apply_reset(RESET_CYCLES);
     clear_totals();
     clear_counts();
     mgmt_queue.delete();

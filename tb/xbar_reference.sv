@@ -9,6 +9,7 @@ module xbar_reference
 (
   input logic clk,
   input logic rst_n,
+  input logic test_mode,
   input logic [INPUTS-1:0] req_valid,
   input logic [2*INPUTS-1:0] req_port,
   input logic req_mgmt,
@@ -33,9 +34,6 @@ module xbar_reference
   // Observation margins
   // The specification fixes pin-to-pin latencies only. These bound the internal delays that
   // the pins cannot show, and are wide enough for any pipeline the plan allows.
-  localparam int READY_FALL_LIMIT = 3;
-  localparam int READY_RISE_SLACK = 4;
-  localparam int READY_LOW_MIN = 10;
   localparam int EVENT_DELAY = 8;
   localparam int SNAPSHOT_MARGIN = 8;
   localparam int SNAPSHOT_DEPTH = 32;
@@ -122,6 +120,7 @@ module xbar_reference
   int ready_fall = 0;
   bit ready_fell = 0;
   bit boot_reset = 0;
+  bit ready_high_at_reset = 0;
   bit ready_late_reported = 0;
   int last_ready_delay = 0;
 
@@ -130,7 +129,12 @@ module xbar_reference
   int total_pending = 0;
   bit mgmt_pending = 0;
   int mgmt_request_time = 0;
-  int overflow_guard [INPUTS][OUTPUTS];
+
+  // Requests that find OUTSTANDING of their pair waiting, decided GRANT_LATENCY later
+  int undecided_time [INPUTS][OUTPUTS][$];
+  int total_undecided = 0;
+  int last_pair_grant [INPUTS][OUTPUTS];
+  int last_pair_drop [INPUTS][OUTPUTS];
 
   // Grants and ingress credits
   int last_input_grant [INPUTS];
@@ -203,6 +207,11 @@ module xbar_reference
   // Statistics
   int requests_accepted = 0;
   int requests_dropped = 0;
+  int limit_accepted = 0;
+  int limit_dropped = 0;
+  int limit_accepted_pair [INPUTS][OUTPUTS];
+  int drop_cycles = 0;
+  int last_drop_cycle = -1000;
   int mgmt_requests = 0;
   int grants_seen = 0;
   int mgmt_grants = 0;
@@ -233,6 +242,7 @@ module xbar_reference
   // State after reset
   function automatic void clear_state();
     total_pending = 0;
+    total_undecided = 0;
     mgmt_pending = 0;
     last_any_grant = -1000;
     last_mgmt_grant = -1000;
@@ -251,7 +261,9 @@ module xbar_reference
       last_input_grant[i] = -1000;
       for (int o = 0; o < OUTPUTS; o++) begin
         pending_time[i][o].delete();
-        overflow_guard[i][o] = -1000;
+        undecided_time[i][o].delete();
+        last_pair_grant[i][o] = -1000;
+        last_pair_drop[i][o] = -1000;
         wait_cycles[i][o] = 0;
       end
       for (int e = 0; e < 2; e++) window_used[i][e] = 0;
@@ -288,8 +300,10 @@ module xbar_reference
     clear_state();
     /*verilator unroll_disable*/
     for (int i = 0; i < INPUTS; i++)
-      for (int o = 0; o < OUTPUTS; o++)
+      for (int o = 0; o < OUTPUTS; o++) begin
         longest_wait[i][o] = 0;
+        limit_accepted_pair[i][o] = 0;
+      end
     for (int s = 0; s < 4; s++) status_counts[s] = 0;
   end
 
@@ -302,7 +316,7 @@ module xbar_reference
     flag_events[flag].push_back(c);
     counts[COUNT_PROTOCOL_HIGH]++;
     if (c >= last_protocol_event + EVENT_DELAY) counts[COUNT_PROTOCOL_LOW]++;
-    last_protocol_event = c;
+    if (c > last_protocol_event) last_protocol_event = c;
   endfunction
 
   function automatic int address_counter(logic [7:0] address);
@@ -603,8 +617,8 @@ module xbar_reference
     last_input_grant[i] = c;
     last_output_grant[o] = c;
     last_any_grant = c;
-    assert (overflow_guard[i][o] < c)
-    else report_error($sformatf("bench: request overflow of input %0d output %0d is ambiguous with a grant", i, o));
+    last_pair_grant[i][o] = c;
+    if (last_pair_drop[i][o] + GRANT_LATENCY + 1 == c) limit_dropped++;
     if (pending_time[i][o].size() == 0) begin
       report_error($sformatf("grant to input %0d for output %0d with no accepted request waiting", i, o));
     end else begin
@@ -679,8 +693,39 @@ module xbar_reference
   endfunction
 
   function automatic bit slice_quiet(int c);
-    return total_pending == 0 && !mgmt_pending && c - last_any_grant > 2 * BEATS && windows_open == 0 &&
+    return total_pending == 0 && total_undecided == 0 && !mgmt_pending && c - last_any_grant > 2 * BEATS && windows_open == 0 &&
            reply_queue.size() == 0 && control_writes_in_flight == 0;
+  endfunction
+
+  // A request that found its pair full is decided once the grants up to GRANT_LATENCY
+  // after it are on the pins, in request order. The limit counts record the cases where a
+  // grant in the last of those cycles, or just after them, decides the outcome.
+  function automatic void decide_requests(int c);
+    if (total_undecided == 0) return;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < INPUTS; i++) begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        int t;
+        if (undecided_time[i][o].size() == 0 || undecided_time[i][o][0] + GRANT_LATENCY != c) continue;
+        t = undecided_time[i][o].pop_front();
+        total_undecided--;
+        if (pending_time[i][o].size() < OUTSTANDING) begin
+          pending_time[i][o].push_back(t);
+          total_pending++;
+          requests_accepted++;
+          if (last_pair_grant[i][o] == c && pending_time[i][o].size() == OUTSTANDING) begin
+            limit_accepted++;
+            limit_accepted_pair[i][o]++;
+          end
+        end else begin
+          raise_flag(FLAG_REQUEST_OVERFLOW, t);
+          if (t != last_drop_cycle) drop_cycles++;
+          last_drop_cycle = t;
+          last_pair_drop[i][o] = t;
+          requests_dropped++;
+        end
+      end
+    end
   endfunction
 
   // Requests
@@ -695,7 +740,7 @@ module xbar_reference
       int o;
       if (!req_valid[i]) continue;
       o = int'(req_port[2*i +: 2]);
-      if (pending_time[i][o].size() < OUTSTANDING) begin
+      if (undecided_time[i][o].size() == 0 && pending_time[i][o].size() < OUTSTANDING) begin
         pending_time[i][o].push_back(c);
         total_pending++;
         requests_accepted++;
@@ -707,9 +752,8 @@ module xbar_reference
           probe_grant = -1;
         end
       end else begin
-        raise_flag(FLAG_REQUEST_OVERFLOW, c);
-        overflow_guard[i][o] = c + GRANT_LATENCY;
-        requests_dropped++;
+        undecided_time[i][o].push_back(c);
+        total_undecided++;
       end
     end
     // Grants of the cycle are taken first, so a req_mgmt in the cycle of gnt_mgmt is accepted
@@ -846,6 +890,7 @@ module xbar_reference
     check_ingress_credits(c);
     grants(c);
     probe_check(c);
+    decide_requests(c);
     requests(c);
     windows(c);
     fairness(c);
@@ -862,8 +907,15 @@ module xbar_reference
     else report_error("ready rises while rst_n is low");
   endfunction
 
+  // Ready falls and rises at fixed distances from rst_n, two edges later where the
+  // synchronizer is in the path
+  function automatic int synchronizer_edges();
+    return test_mode ? 0 : 2;
+  endfunction
+
   function automatic void enter_reset(int c);
     boot_reset = phase == PHASE_BOOT;
+    ready_high_at_reset = phase == PHASE_RUN && seen_ing_ready && seen_egr_ready;
     phase = PHASE_RESET;
     reset_start = c;
     ready_fell = 0;
@@ -877,12 +929,18 @@ module xbar_reference
         if (!rst_n) enter_reset(c);
       end
       PHASE_RESET: begin
+        int fall_at;
+        fall_at = reset_start + synchronizer_edges() + 1;
+        if (ready_high_at_reset && c < fall_at) begin
+          assert (seen_ing_ready && seen_egr_ready)
+          else report_error($sformatf("ready falls %0d cycles after rst_n, expected %0d", c - reset_start, fall_at - reset_start));
+        end
         // At power-up ready may read 0 by chance before reset has acted
-        if (!ready_fell && !seen_ing_ready && !seen_egr_ready && (!boot_reset || c >= reset_start + READY_FALL_LIMIT)) begin
+        if (!ready_fell && !seen_ing_ready && !seen_egr_ready && (!boot_reset || c >= fall_at)) begin
           ready_fell = 1;
           ready_fall = c;
         end
-        if (c >= reset_start + READY_FALL_LIMIT && !ready_fell && !ready_late_reported) begin
+        if (c >= fall_at && !ready_fell && !ready_late_reported) begin
           ready_late_reported = 1;
           report_error($sformatf("ready still high %0d cycles after rst_n fell", c - reset_start));
         end
@@ -904,17 +962,18 @@ module xbar_reference
           else report_error("ing_ready and egr_ready rise in different cycles");
           assert (ready_fell)
           else report_error("ready never fell during reset");
-          assert (!ready_fell || c - ready_fall >= READY_LOW_MIN)
+          assert (!ready_fell || c - ready_fall >= RESET_CYCLES + READY_DELAY)
           else report_error($sformatf("ready low for %0d cycles only", c - ready_fall));
-          assert (last_ready_delay >= READY_DELAY && last_ready_delay <= READY_DELAY + READY_RISE_SLACK)
-          else report_error($sformatf("ready rises %0d cycles after rst_n", last_ready_delay));
+          assert (last_ready_delay == READY_DELAY + synchronizer_edges() + 1)
+          else report_error($sformatf("ready rises %0d cycles after rst_n, expected %0d", last_ready_delay,
+                                      READY_DELAY + synchronizer_edges() + 1));
           phase = PHASE_RUN;
           checking = 1'b1;
           clear_state();
           run_cycle(c);
         end else begin
           check_quiet(c);
-          if (c - reset_release > READY_DELAY + READY_RISE_SLACK && !ready_late_reported) begin
+          if (c - reset_release > READY_DELAY + synchronizer_edges() + 1 && !ready_late_reported) begin
             ready_late_reported = 1;
             report_error("ready does not rise after reset");
           end
@@ -953,7 +1012,7 @@ module xbar_reference
   // Bench queries
   function automatic bit idle();
     bit empty;
-    empty = phase == PHASE_RUN && total_pending == 0 && !mgmt_pending && windows_open == 0 &&
+    empty = phase == PHASE_RUN && total_pending == 0 && total_undecided == 0 && !mgmt_pending && windows_open == 0 &&
             reply_queue.size() == 0 && check_queue.size() == 0 && !egress_reply;
     for (int o = 0; o < OUTPUTS; o++)
       empty = empty && out_queue[o].size() == 0 && data_occupancy[o] == 0 && egress_beat[o] == 0;
@@ -967,7 +1026,7 @@ module xbar_reference
     assert (idle())
     else begin
       report_error($sformatf("slice not drained: %0d requests, %0d windows, %0d replies, cells %0d %0d %0d %0d",
-                             total_pending + (mgmt_pending ? 1 : 0), windows_open, reply_queue.size(),
+                             total_pending + total_undecided + (mgmt_pending ? 1 : 0), windows_open, reply_queue.size(),
                              out_queue[0].size(), out_queue[1].size(), out_queue[2].size(), out_queue[3].size()));
     end
   endfunction
@@ -991,6 +1050,8 @@ module xbar_reference
   function automatic void report();
     $display("model: %0d requests accepted, %0d dropped, %0d data grants, %0d management grants",
              requests_accepted, requests_dropped, grants_seen, mgmt_grants);
+    $display("model: at the request limit, %0d accepted on a grant %0d cycles later, %0d dropped with a grant %0d cycles later",
+             limit_accepted, GRANT_LATENCY, limit_dropped, GRANT_LATENCY + 1);
     $display("model: %0d cells written, %0d dropped for framing, %0d delivered, %0d stray beats",
              cells_written, cells_dropped, cells_delivered, stray_beats);
     $display("model: %0d replies checked (status 0: %0d, 1: %0d, 2: %0d, 3: %0d), %0d values, %0d commands dropped",
