@@ -269,8 +269,11 @@ Request counters
 Each input and output pair has a counter of requests not yet granted, from 0
 to ``OUTSTANDING``. A request that finds its counter at ``OUTSTANDING`` is
 dropped and flagged, unless a grant for the same pair is decided in the same
-cycle, which is counted first. The management target has a single pending bit
-and room for one command.
+cycle, which is counted first. A request on the pins in cycle t reaches its
+counter in t+2, and a grant decided there is on the pins in t+4, so the
+interface specification states the rule with the pair's grants up to
+``GRANT_LATENCY`` cycles after the request. The management target has a single
+pending bit and room for one command.
 
 What the models confirmed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,7 +409,10 @@ the result once more. A reset of ``RESET_CYCLES`` (4) cycles gives every
 register at least two reset edges. ``ing_ready`` and ``egr_ready`` are
 registers in the top level. They fall at the first internal reset edge, and a
 counter holds them low for ``READY_DELAY`` (8) cycles after internal reset
-ends. Each input slice and each output unit discards every input behind a
+ends. On the pins, ready is 0 from the second ``clk`` edge after the first one
+that finds ``rst_n`` at 0, and 1 from the tenth edge after the first one that
+finds it at 1. In test mode the synchronizer's two edges drop out, so ready
+falls and rises two cycles earlier there. Each input slice and each output unit discards every input behind a
 ready signal while it is low: requests, management requests and beats behind
 ``ing_ready``, egress credits behind ``egr_ready``.
 
@@ -1051,14 +1057,19 @@ Every run passes on the RTL with ``OUTSTANDING`` at 4.
        inputs and over sparse sets of requesters
    * - ``test=backpressure``
      - egress credits withheld and given in bursts, and credits advertised
-       while the slice is idle after reset
+       while the slice is idle after reset and again while every output is
+       idle after traffic, each of them then spent on exactly one cell
    * - ``test=registers``
      - read and write of every register, every status code, replies in
        order with data, a data and a management request from input 0 in one
        cycle
    * - ``test=errors``
      - every protocol error of ``ERROR_FLAGS``, framing errors on data and
-       commands with their credits, an overflow on every request pair
+       commands with their credits, an overflow on every request pair, and
+       request streams past the ingress's own count on every pair, where a
+       request is accepted on a grant ``GRANT_LATENCY`` cycles after it and
+       dropped when the grant comes a cycle later, with ``PROTOCOL_ERRORS``
+       checked exactly
    * - ``test=disable``
      - disable and enable of each output in traffic, output 0 full and then
        disabled and re-enabled by management, with every slot free and every
@@ -1066,15 +1077,125 @@ Every run passes on the RTL with ``OUTSTANDING`` at 4.
    * - ``test=reset``
      - the reset at its minimum length in mid-traffic from a random start,
        in each beat of an egress cell and of a data window, neighbours that
-       take the full ``NEIGHBOUR_RESPONSE``, and an access in the first
-       cycle with ready at 1
+       take the full ``NEIGHBOUR_RESPONSE``, and a request on every output,
+       an egress credit on every output and a read of ``CONTROL`` in the
+       first cycle with ready at 1, each checked as sent and answered
    * - ``test=fairness``
      - the starvation patterns of DR-4 and R2-3, a full output that holds a
        claim past the bound (R2-1), an input shared by two outputs, with an
        assertion on the 600-cycle bound
    * - ``test=testmode``
      - the slice clocked from ``scan_clk`` at 10 ns with the reset
-       synchronizer bypassed, with traffic and a reset
+       synchronizer bypassed, with traffic and a reset, and ready falling and
+       rising two cycles earlier than in functional mode
+   * - ``test=claims``
+     - same-cycle conflicts whose previous winner must lose, the last free
+       slot of every output reserved for a busy round-robin choice, and the
+       scheduling model's longest-wait trace replayed
+   * - ``test=search``
+     - round-robin order of outputs 0 and 1 checked grant by grant, from
+       every pointer position at every distance, with busy requesters
+
+Sign-off runs the bench in Verilator, each run from random values of every
+variable drawn from its own seed (``+verilator+rand+reset+2``), and ``make
+sim`` does the same. ``make sim-fourstate`` runs every run of ``design.json``
+in the team's simulator in four states. ``make sim-random-start`` runs
+``test=reset`` with every register and memory of the slice started from
+random two-state values, once for each of the seeds 1 to 4. ``make
+sim-random-start-bad`` applies ``tests/cases/fourstate_ready_reset.patch``,
+which takes the reset off the ready counter, and passes only if that run
+fails. All three passed on the frozen RTL, and the bad case failed with ready
+rising seven cycles early after every reset.
+
+Reset runs
+~~~~~~~~~~
+
+The requirements ask for each reset alone in mid-traffic, an access in the
+first cycle after it ends, the reset at its minimum length and a reset from a
+random start state. The slice has one reset, ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - requirement
+     - runs that cover it
+   * - the reset alone in mid-traffic
+     - ``test=reset``, twelve resets while the neighbours keep running, in
+       each beat of an egress cell, of a data window and of a command
+       window, on an ingress credit and at a random cycle, with stale
+       transfers from neighbours that take ``NEIGHBOUR_RESPONSE``.
+       ``test=testmode`` resets in traffic with the synchronizer bypassed.
+   * - an access in the first cycle after reset
+     - ``test=reset``, a request on every output, an egress credit on every
+       output and a read of ``CONTROL`` in the first cycle with ready at 1,
+       after each of the twelve resets. The bench checks that all three were
+       sent in that cycle, and that each was answered (four cells per output
+       on four credits, and the reset value of ``CONTROL``).
+   * - the minimum reset length
+     - ``test=reset``, every reset ``RESET_CYCLES`` long, the first one from
+       power-up included, with ready checked to the cycle on both edges.
+       ``test=testmode``, a reset of ``RESET_CYCLES`` in test mode.
+   * - a reset from a random start state
+     - ``test=reset`` in sign-off and ``make sim``, whose first reset is of
+       minimum length from random values of every variable, and ``make
+       sim-random-start`` from four random two-state states of the slice
+
+Mutants
+~~~~~~~
+
+Sign-off draws its mutants from the RTL and runs every bench run against
+each. With the frozen RTL and this bench, ``signoff run
+signoff/marsala_xbar.toml --only mutants`` caught 28 of the 30 mutants of the
+whole draw and 19 of the 20 in control logic, and proved one more equivalent.
+The same draw with the bench before the request streams of ``test=errors``
+and the ready checks of ``test=testmode`` left five survivors. Two of them now
+fail a run. No pin shows the change of the other three, as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - run that catches it, or why no pin shows it
+   * - 103
+     - In the counter of input 48 and output 2, a request that finds the
+       counter full while a grant of the pair is decided in the same cycle
+       clears the count (bit 2 stuck at 0).
+     - ``test=errors``, with the request streams on every pair. The
+       interface specification now states the outcome at the pins, in
+       section Request link.
+   * - 8
+     - The reset bypass is never selected in test mode, so the synchronizer
+       stays in the reset path.
+     - ``test=testmode``, which checks that ready falls and rises two cycles
+       earlier than in functional mode, as the interface specification
+       states in section Reset and ready.
+   * - 9
+     - The clock gate enable of output 2 is stuck at 1.
+     - None. The gate stops the output unit's registers only while the output
+       has no write, no stored cell and no egress cell. Clocked in that state,
+       every gated register holds its value, or (the near part of the chain
+       and the write data) takes one that is loaded again before it is used.
+       ``egr_data`` holds too, since the SRAM read data holds between reads,
+       and it is undefined between cells in any case. The
+       interface specification says nothing of the output's clock, and the
+       plan's gate only saves power. The one idle behaviour it names,
+       credits kept while the output is idle, runs on the free clock and is
+       tested by ``test=backpressure`` after reset and after traffic.
+   * - 0
+     - ``write_enable_low`` of output 0 resets to 1.
+     - None. It writes one beat of slot 0 in the low SRAM during reset and in
+       the first cycle after it. Reset empties the buffer, and slot 0 is the
+       first slot taken afterwards, so the cell that takes it writes all four
+       beats before the slot is read. The error bit of the write stage that
+       the extra write loads is reloaded by the first beat of that cell.
+   * - 101
+     - Bit 30 of the increment of ``CELLS_IN[o]`` is stuck at 0.
+     - None in a short run. The counter reaches bit 30 after 2^30 cells,
+       more than 4 x 10^9 cycles at one cell every four cycles, and the
+       counters are read-only, so a test cannot preset them.
 
 The request, grant, slot and credit protocol was model-checked in Murphi
 before the scheduling unit's RTL was written. ``make model`` runs both models
@@ -1140,7 +1261,7 @@ What the models leave out:
 Each counterexample becomes a bench test. Without claims, the pipeline model
 finds the starvation of DR-4, which the busy input pattern of
 ``test=fairness`` repeats at full size. The 48-cycle trace that the bound of
-37 gives is not yet a bench run.
+37 gives is replayed in ``test=claims``.
 
 The sign-off command checks the bench on RTL and netlists, equivalence,
 timing in both modes, the layout and the power grid. The project's own

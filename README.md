@@ -48,7 +48,7 @@ estimates.
 |---|---|---|---|
 | sustained throughput, uniform load | 94% or more | 100% (lowest of the four outputs) | bench `test=workload` |
 | request to grant, uncontended | 4 cycles | 4 cycles | bench `test=workload` |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 runs pass, 100% and 100%, 28 of 30 and 18 of 20 | landing run |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 runs pass, 100% and 100%, 28 of 30 and 19 of 20 | `signoff run --only design,bench,coverage,mutants` on the frozen RTL |
 | setup at SS, 5% OCV, 30 ps uncertainty | 0 ps or better | +48.1 ps placed, +40.6 ps after the trial tree, +10.4 ps at global route; met at every corner in sign-off | layout-13, first sign-off run |
 | hold at SS and FF | 0 ps or better | -12.3 ps worst (shift, FF), at one or two scan input endpoints per mode and corner | first sign-off run |
 | starting utilization | 46% | 45.8% at the floorplan | layout-13 |
@@ -77,6 +77,7 @@ The test command is `make ci`. `.ci/run` installs what it uses and calls it.
 |---|---|
 | `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutants, the documents, the four-state simulation on the RTL, synthesis and its equivalence proof, placement and the placed-design check, equivalence of the placed netlist, early sign-off on the placed DEF, the floorplan check and the checks' self-test |
 | `make sim` | every bench run on the RTL |
+| `make sim-fourstate`, `make sim-random-start` | every bench run in the team's simulator in four states, and the reset run from four random start states of the slice |
 | `make model` | the two Murphi models, outside CI (needs the rumur package) |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
 | `make floorplan place cts route final` | the layout flow, stage by stage, each stage restarting only when its inputs change |
