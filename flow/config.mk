@@ -110,6 +110,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/detail_route_pre.tcl
+# Hold repair on the routed wires, with margin for sign-off's own extraction
+export ECO_HOLD_MARGIN = 5
 export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/detail_route_post.tcl
 export PRE_FILLCELL_TCL = $(LAYOUT_DIR)/fill_pre.tcl
 

@@ -1,0 +1,77 @@
+# Timing ECO on the routed wires. Hold is repaired on extracted parasitics
+# at both corners, only the new and resized cells move, and the router
+# takes up the nets whose pins changed.
+proc eco_parasitics { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+eco_parasitics 5_2_route_eco_before
+puts "ECO before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Locations before the repair, to find the nets it touches
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_design
+
+# Unchanged cells stay where they are while the new ones are legalized
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend moved $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, resized or moved cell go
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [[$inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] eq "SIGNAL" } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+
+eco_parasitics 5_2_route_eco_after
+puts "ECO after repair"
+report_worst_slack -max
+report_worst_slack -min
