@@ -27,7 +27,9 @@ global_route -start_incremental
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_design
 
-# Unchanged cells stay where they are while the new ones are legalized
+# Unchanged cells stay where they are while the new ones are legalized,
+# with the padding that the placement had
+source $::env(LAYOUT_DIR)/padding.tcl
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
