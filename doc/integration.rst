@@ -3,67 +3,209 @@ Marsala-XBAR integration notes
 
 Marsala-XBAR is one slice of the switch's crossbar plane, a 64-input,
 four-output crossbar with a 32-cell buffer behind each output. The chip
-places it 128 times, in eight planes of 16 slices, with the ingress column on
-the north edge of each slice and the egress column on the south. The block is
-flat, the single level ``marsala_xbar``, on ASAP7 at 1.0 GHz, and holds
-eight SRAM macros (``fakeregfile_64x64``). What the neighbours see at the
-ports and registers is specified in the interface specification
+places it 128 times as a hard block, in eight planes of 16 slices, with the
+ingress column on its north edge and the egress column on its south edge.
+The block is flat, the single level ``marsala_xbar``, on ASAP7 at 1.0 GHz,
+and holds eight SRAM macros (``fakeregfile_64x64``). What the neighbours see
+at the ports and registers is specified in the interface specification
 (Marsala-XBAR interface), and how the block is built in the plan
 (Marsala-XBAR plan).
 
-The block is not signed off. Its latest layout, layout-9 in the run records,
-is placed with a trial clock tree, and its global route still overflows. No
-detailed route, extraction or sign-off timing has been run. Every layout
-figure below is of layout-9 and will change. Its die is 339.8 x 71.8 um, a
-core of 335.5 x 67.5 um with a margin of 2.16 um, and the outline is fixed
-only at RTL freeze.
+The outline was frozen at RTL freeze (commit 403ed43). The die is
+334.314 x 70.740 um, and the core 329.99 x 66.42 um with a margin of
+2.16 um on each side.
+
+State of the layout
+-------------------
+
+The block is not signed off. Its latest layouts are layout-15 and
+layout-16, both of the frozen RTL, and both route with 0 violations.
+Layout-15 went through the sign-off checks of the layout. Layout-16 adds
+the fixes that they called for, among them a hold ECO on the routed wires,
+and has not been through sign-off yet (Detailed route, ECO and sign-off
+checks of layout-15 and layout-16, in the run records). The final figures
+will come from the sign-off of the final layout. Until then the table gives
+the latest figure of each check with the run that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - check
+     - result
+     - run
+   * - detailed route
+     - 0 violations
+     - layout-15, layout-16
+   * - DRC
+     - no class of error beyond a stock block's
+     - layout-15 sign-off
+   * - LVS, parasitics
+     - no shorts or opens, every loaded net annotated
+     - layout-15 sign-off
+   * - reset crossing
+     - no finding
+     - layout-15 sign-off
+   * - setup at SS
+     - +42.6 ps (estimate, see Hand-off views)
+     - layout-15 sign-off
+   * - hold at SS and FF
+     - -1.9 ps worst, 7 endpoints, all on paths from scan inputs
+     - layout-15 sign-off
+   * - hold after the ECO
+     - +10.7 ps, with setup at +32.9 ps, on the flow's extraction
+     - layout-16
+   * - clock insertion and skew
+     - within 350 ps and 80 ps at every corner (Clocks)
+     - layout-16
+   * - static drop
+     - within 3% on both rails, on the grid before the M8 straps moved
+       (figures under Power)
+     - layout-15 sign-off
+   * - power at TT
+     - 78.7 mW, with each SRAM taken as 2.5 mW (estimate)
+     - layout-15 sign-off
+   * - slew, capacitance
+     - pass
+     - layout-15 sign-off
+   * - port buffers
+     - 3 of 511 removed by timing repair, kept from repair since layout-16
+     - layout-15 sign-off
+   * - manufacturability rules
+     - 0 clock-layer and 0 reserved-track exceptions, 228 padding exceptions
+       at the ECO's hold buffers
+     - layout-16
+   * - timing audit (sdc, constrained, exceptions, clocks)
+     - not judged
+     - none
+
+Ports and modes
+---------------
+
+The port list and the function of every port are in the interface
+specification, section Ports. The pins lie on three edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 22 50
+
+   * - edge
+     - pins
+     - layer
+     - ports
+   * - north
+     - 4,739 (4,481 in, 258 out)
+     - M5, with M3 where M5 is full
+     - ``ing_data``, ``ing_valid``, ``ing_sop``, ``ing_eop``,
+       ``req_valid``, ``req_port``, ``req_mgmt``, ``gnt_valid``,
+       ``gnt_port``, ``gnt_mgmt``, ``ing_credit``, ``ing_ready``
+   * - south
+     - 274 (4 in, 270 out)
+     - M5, with M3 where M5 is full
+     - ``egr_data``, ``egr_valid``, ``egr_sop``, ``egr_eop``,
+       ``egr_mgmt``, ``egr_credit``, ``egr_ready``
+   * - west
+     - 69 (37 in, 32 out)
+     - M4
+     - ``clk``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+   * - east
+     - none
+     -
+     -
+
+The supplies ``VDD`` and ``VSS`` have their pins on M9 (Power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 11 14 52
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clock
+     - constraints
+   * - ``func``
+     - 0
+     - 0
+     - ``clk``
+     - ``constraints/func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``
+     - ``constraints/shift.sdc``
+
+``test_mode`` and ``scan_en`` are static in each mode, and each SDC holds
+them and the clock that the mode does not use at constant values. With
+``test_mode`` at 1 the clock mux passes ``scan_clk`` to every register but
+the reset synchronizer's, and the synchronizer is bypassed. Capture, with
+``test_mode`` at 1 and ``scan_en`` at 0, has no constraints of its own.
 
 Hand-off views
 --------------
 
 ``make views`` builds the final layout if needed and writes the views below
-into ``build/views/``. Each corner is written in a session of its own, so
-that the fast model does not take clock-to-output times of the slow one.
+into ``build/views/``. ``make views -o final`` takes the final layout that is
+there without running the flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 34 40 26
 
    * - file
      - contents
+     - corner
    * - ``marsala_xbar.gds``
      - the layout, with each SRAM as an empty cell
+     - none
    * - ``marsala_xbar.lef``
-     - the abstract, with the pins and supply straps
+     - the abstract, with the signal pins and the M9 supply pins
+     - none
    * - ``marsala_xbar.v``
      - the routed netlist
-   * - ``marsala_xbar_slow.lib``, ``marsala_xbar_fast.lib``
-     - timing models in functional mode at SS (0.63 V, 100 C) and FF
-       (0.77 V, 0 C)
+     - none
+   * - ``marsala_xbar_slow.lib``
+     - timing model of the functional mode
+     - SS, 0.63 V, 100 C
+   * - ``marsala_xbar_fast.lib``
+     - timing model of the functional mode
+     - FF, 0.77 V, 0 C
    * - ``marsala_xbar_slow.spef``, ``marsala_xbar_fast.spef``
      - parasitics extracted from the routed layout
+     - the same in both, since ASAP7 has one set of extraction rules
    * - ``marsala_xbar_func.sdc``, ``marsala_xbar_shift.sdc``
      - the constraints of both modes, as in ``constraints/``
+     - both, with 5% OCV
 
-The timing models carry the 5% OCV of the functional SDC. They are written
-without the SDC's input driver, because the model would otherwise count the
-driver into every arc, the clock's included. The platform has only a typical
-Liberty model of ``fakeregfile_64x64``, and both corners use it with a 10%
-derate, so every figure of the models that passes through an SRAM is an
-estimate. ASAP7 has one set of extraction rules, so both SPEF files hold the
-same parasitics.
+Each corner's model and parasitics are written in a session of their own,
+because with both corners loaded the fast model takes the clock-to-output
+times of the slow one. The models carry the 5% OCV of the functional SDC but
+not its input driver, which the model would otherwise count into every arc,
+the clock's included. They cover the functional mode only, so scan shift
+on the chip is timed on the netlist and parasitics with the shift SDC.
 
-The abstract blocks every routing layer that the block uses over the whole
-die, except the reserved M6 and M7 tracks, which stay open between the wires
-on their neighbouring tracks. A layout with opens or shorts stops the
-extraction. ``make views VIEWS_ALLOW_FAULTS=1`` keeps its parasitics and
-gives early views, as for layout-13, which was routed with open nets. The
-platform has no layout for ``fakeregfile_64x64``, so the chip's merge must
-supply the macro's layout. ``make check-views`` checks that the ports of the
-abstract, the netlist and both models agree, and that every output is faster
-in the fast model than in the slow one.
+The platform has only a typical Liberty view of ``fakeregfile_64x64``, and
+both corners use it with a 10% derate. Every figure that rests on it is an
+estimate. These are the block's setup and hold slacks, whose SRAM paths use
+the derated view, the SRAM read path of 240 ps in the plan's timing budget,
+and the clock tree figures, which carry the SRAM clock pins' load from the
+same view. The models' port arcs start or end at flip-flops (interface
+specification, section Ports), so they meet the SRAM view only through that
+clock load. The power and drop figures take each SRAM as 2.5 mW, the
+specification's figure, and are estimates as well. The platform has no
+layout of the SRAM either, so DRC and LVS stop at its boundary, and the
+chip's merge must supply its layout.
 
-Other views for the neighbours are the pin order (`Pin order`_) and the rule
+The abstract blocks every layer that the block uses over the whole die,
+except the reserved M6 and M7 tracks (Abutment and reserved tracks). A
+layout with opens or shorts stops the extraction. ``make views
+VIEWS_ALLOW_FAULTS=1`` keeps its parasitics and gives early views.
+``make check-views`` checks that the ports of the abstract, the netlist and
+both models agree, and that every output is faster in the fast model than in
+the slow one.
+
+The other views for the chip are the pin order (`Pin order`_) and the rule
 report, ``build/checks/rules.log`` from ``make check-rules``.
 
 Clocks
@@ -71,12 +213,12 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 14 56
+   :widths: 14 12 12 62
 
    * - clock
      - period
      - mode
-     - requirement
+     - source
    * - ``clk``
      - 1.0 ns
      - ``func``
@@ -84,34 +226,65 @@ Clocks
    * - ``scan_clk``
      - 10 ns
      - ``shift``
-     - asynchronous to ``clk``, on the west edge
+     - the tester, on the west edge, asynchronous to ``clk``
 
-``test_mode`` and ``scan_en`` are static in each mode, 0 in ``func`` and 1 in
-``shift``. In ``shift`` the clock mux passes ``scan_clk`` to every register.
+The tree is built by the flow from the ``clk`` pin through the clock mux.
+Clock nets above the last buffer level run on M6 and M7 only, and each SRAM
+has a clock driver of its own beside its pins. On layout-16 the tree met its
+limits at every corner, on the flow's extraction:
 
-Every port budget is counted from the mean clock arrival at the block's port
-registers, not from the clock pin. The chip's tree must therefore bring the
-neighbours' registers into line with that arrival, which lies one insertion
-delay after ``clk`` at the pin. On the trial tree of layout-9 the insertion is
-258.1 ps at SS and 148.1 ps at FF with the functional SDC, and the Liberty
-model will carry the final figure.
+======  ===========  ========
+corner  insertion    skew
+======  ===========  ========
+SS      326.7 ps     52.1 ps
+TT      244.6 ps     41.8 ps
+FF      199.3 ps     38.9 ps
+limit   350 ps       80 ps
+======  ===========  ========
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, not from the ``clk`` pin. That arrival lies about one insertion
+delay after the pin, so the chip's tree must bring the neighbours' registers
+into line with it. The Liberty models carry the block's own arrival in their
+arcs from ``clk``.
 
 Reset and ready
 ---------------
 
-``rst_n`` is asynchronous at the pin, active low, and synchronized inside the
-block by two flops on ``clk``. It must stay low for at least ``RESET_CYCLES``
-(4) cycles of a running ``clk``. Its wire to the first synchronizer stage is
-held within one period in the SDC, and no hold check applies to it. In test
-mode the synchronizer is bypassed, and the tester drives ``rst_n`` from
-``scan_clk``.
+``rst_n`` is asynchronous at the pin and active low. In functional mode it
+is synchronized inside the block by two flops on ``clk``, and its wire to the
+first stage is held within 1,000 ps in the SDC, with no hold check. It must
+stay low for at least ``RESET_CYCLES`` (4) cycles of a running clock, which
+is ``clk`` in functional mode and ``scan_clk`` in test mode. In test mode the
+synchronizer is bypassed, and the tester drives ``rst_n`` from ``scan_clk``
+within the shift budget.
 
-``ing_ready`` and ``egr_ready`` fall two ``clk`` edges after the first edge
-that finds ``rst_n`` at 0, and rise ten edges after the first one that finds
-it at 1 (in test mode, with the synchronizer bypassed, at the edge itself and
-after eight edges of ``scan_clk``). They are low for at least twelve cycles. While a ready signal is low the block ignores every input
-behind it. The neighbours must act on a low ready within
-``NEIGHBOUR_RESPONSE`` (4) cycles.
+The ready signals ``ing_ready`` and ``egr_ready`` follow ``rst_n`` at fixed
+distances. Edge f is the first rising edge of the mode's clock at which
+``rst_n`` is 0, and edge r the first one after it at which ``rst_n`` is 1
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - mode
+     - clock
+     - ready is 0 from
+     - ready is 1 again from
+   * - functional
+     - ``clk``
+     - cycle f+2
+     - cycle r+10, ``READY_DELAY`` cycles after the two synchronizer edges
+   * - test
+     - ``scan_clk``
+     - cycle f
+     - cycle r+8, ``READY_DELAY`` cycles after edge r
+
+With the shortest reset, ready is therefore low for twelve cycles in either
+mode. While a ready signal is low the block ignores every input behind it.
+The neighbours must act on a low ready within ``NEIGHBOUR_RESPONSE`` (4)
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -130,13 +303,13 @@ behind it. The neighbours must act on a low ready within
      - advertises all its credits again
 
 ``NEIGHBOUR_RESPONSE`` counts from the cycle in which ready falls on the
-pins, with one register stage in the neighbour before it and the neighbour's
+pins, with one register stage in the neighbour before its response and its
 output register after it. A transfer launched before the neighbour acted then
-reaches the block's logic at most seven cycles after the fall and meets ready
-at 0. The ten cycles of low ready leave three cycles for a longer path in a
-neighbour. Beyond them a stale request or credit would be taken as new, and a
-stale credit lets the block later send a cell into a full egress buffer (the
-design review's case R2-2).
+reaches the block's logic at most seven cycles after the fall and meets
+ready at 0. A neighbour with more stages on these paths must show that every
+such transfer still reaches the block while ready is low. A stale request or
+credit taken as new would let the block later send a cell into a full egress
+buffer (the design review's case R2-2).
 
 Port budgets
 ------------
@@ -146,8 +319,7 @@ arrival at the block's port registers. For an input, the delay is the latest
 arrival of new data at the pin, and the minimum the earliest time at which the
 data may change. For an output, the delay is what the neighbour needs from
 the pin to its next capture edge, so the block's data reach the pin one
-period less that delay after the edge. The SDC drives every input with a
-``BUFx4_ASAP7_75t_L`` and loads every output with 3 fF.
+period less that delay after the edge.
 
 .. list-table::
    :header-rows: 1
@@ -190,45 +362,60 @@ period less that delay after the edge. The SDC drives every input with a
      - input, output
      - 400 ps
      - 0 ps
-   * - every port in ``shift``
-     - all
-     - input, output
-     - 4,000 ps (40% of the period)
-     - 0 ps
    * - ``rst_n`` in ``func``
      - west
      - asynchronous
      - 1,000 ps to the first synchronizer stage
      - no hold check
+   * - every input but the clocks and test controls, and every output, in
+       ``shift``
+     - all
+     - input, output
+     - 4,000 ps (40% of the period)
+     - 0 ps
 
-The output minimum of 0 ps means that no output of the block changes before
-the mean clock arrival at its port registers. A neighbour register clocked
-later than that must cover the difference with its own hold margin.
+The SDC drives every input with a ``BUFx4_ASAP7_75t_L`` and loads every
+output with 3 fF. Each of the 511 ports that meet logic, 391 inputs and 120
+outputs, has a buffer at its pin since layout-15, a BUFx2 on an input and a
+BUFx4 on an output. Every other port meets a register directly, except the
+scan ports, which have a BUFx4 each, and ``clk``, which feeds the clock tree.
 
-Input minimum
-~~~~~~~~~~~~~
+Every input minimum is 0 ps, below the 50 ps that the specification's limits
+permit. A neighbour's own launch at FF takes about 44 ps (a DFFHQNx1 and a
+BUFx4), but the launch skew and OCV of the ingress and egress columns
+against the block's mean arrival are unknown. A neighbour register clocked
+20 ps early would bring its data at 24 ps, so hold closed against 50 ps could
+pass at block sign-off and fail on the chip. With 0 ps an input may change at
+the mean arrival itself, and the block pays for it with hold buffers at its
+input port registers.
 
-The block closes hold with an input minimum of 0 ps, below the 50 ps that
-the specification's limits permit. A neighbour's own launch at FF takes about
-44 ps (a DFFHQNx1 and a BUFx4), but the launch skew and OCV of the ingress
-and egress columns against the block's mean arrival are unknown. A neighbour
-register clocked 20 ps early would bring its data at 24 ps, so hold closed
-against 50 ps could pass at block sign-off and fail on the chip. With 0 ps an
-input may change at the mean arrival itself. The price is hold buffering at
-the port registers, 8,365 cells on paths from input ports on the trial tree
-of layout-9.
+The neighbours must therefore hold the following:
+
+- Every input is at the pin by its delay, and does not change before the
+  mean clock arrival at the block's port registers.
+- Every output is captured within its delay. No output changes before that
+  arrival, so a register clocked later must cover the difference with its
+  own hold margin.
+- Every input is driven at least as strongly as by ``BUFx4_ASAP7_75t_L``,
+  and every output sees at most 3 fF.
+- ``rst_n`` reaches the first synchronizer stage within 1,000 ps, and ready
+  is answered as in `Reset and ready`_.
 
 Pin order
 ---------
 
-``make pin-order`` writes ``build/flow/pin_order.csv`` from the final layout
-(``6_final.odb``), for both neighbours. The ingress column must match the
-north edge and the egress column the south edge, pin for pin in the same
-order and at the same x. ``PIN_ORDER_LAYOUT`` names another layout, a DEF
-or a database, and ``PIN_ORDER_FILE`` another output. The script stops
-without a file if any signal port lacks exactly one placed pin on a die
-edge. Its first lines, starting with ``#``, name the script and the layout
-that it read and give the die size. The rest has these columns:
+``make pin-order`` writes the pin order of the final layout
+(``6_final.odb``) to ``build/flow/pin_order.csv``, for both neighbours.
+``PIN_ORDER_LAYOUT`` names another layout, a DEF or a database, and
+``PIN_ORDER_FILE`` another output. The script stops without a file if any
+signal port lacks exactly one placed pin on a die edge. The copy for the
+neighbours will be committed as ``doc/pin_order.csv``, written from the
+final layout.
+
+The file begins with four lines starting with ``#``, which name the script
+and the layout that it read and give the die size, the direction of the
+order and the units. A header line follows, and then one line per pin with
+these columns:
 
 =============  ==============================================================
 column         contents
@@ -245,71 +432,153 @@ column         contents
 ``depth``      the pin's size into the die, in um
 =============  ==============================================================
 
-The north edge holds 4,739 pins, one group of 74 per input above its own
-slice, input 0 at the west end, on M5 with M3 where M5 is full. The south edge
-holds 274 pins, each output's group over the channel between its SRAMs, and
-the west edge 69 pins on M4 (layout-13, whose die was 334.422 um wide, before
-the outline was frozen). No copy is committed yet. The one for the
-neighbours is to be written from the final layout of the signed-off run.
+The lines run edge by edge, north first, and in order along each edge. The
+ingress column takes the north lines and the egress column the south lines.
+Each must place its facing pins pin for pin in the same order, at the same x
+and on the same layer. The coordinates are those of the block in its own
+orientation, so on a slice placed mirrored east to west the order along an
+edge runs the other way.
+
+The floorplan places the groups below, and the file gives the positions that
+the final layout holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - edge
+     - groups, west to east or south to north
+     - order within a group
+   * - north
+     - one group per input, 5.16 um wide, input 0 at the west end, over its
+       own slice
+     - ``ing_ready`` (input 32 only), ``ing_data`` bits 0 to 63 of the
+       input, ``ing_valid``, ``ing_sop``, ``ing_eop``, ``req_valid``,
+       ``req_port`` low and high bit, ``req_mgmt`` (input 0 only),
+       ``gnt_valid``, ``gnt_port`` low and high bit, ``gnt_mgmt`` (input 0
+       only), ``ing_credit``
+   * - south
+     - one group per output over the 12 um channel between its SRAMs,
+       centred 43.4, 111.9, 222.4 and 290.9 um from the west die edge, and
+       ``egr_ready`` at the middle of the core
+     - ``egr_data`` bits 0 to 63 of the output, ``egr_valid``, ``egr_sop``,
+       ``egr_eop``, ``egr_mgmt`` (output 0 only), ``egr_credit``
+   * - west
+     - one pair per scan chain at 32 equal steps of the core height, chain 0
+       at the south, and the clock and mode pins at the middle
+     - ``scan_in`` two M4 tracks below ``scan_out``, and ``test_mode``,
+       ``rst_n``, ``clk``, ``scan_clk``, ``scan_en`` four tracks apart
+
+Outputs 1 and 2 each stand 14 um further out than (2o+1)W/8 since
+layout-15, so that the scheduling unit fits between their SRAM pairs, and
+their egress groups moved with the pairs. Every egress group still lies over
+its output's channel.
+
+Abutment and reserved tracks
+----------------------------
+
+The die outline is the block's boundary, and every signal pin lies on it.
+The ingress column abuts the north edge and the egress column the south edge.
+The west edge needs room for the chip's clock, reset, test and scan wiring,
+and the east edge has no pins. No standard cell lies in the 2.16 um margin
+between core and die.
+
+One track in four on M6 and M7 stays empty over the whole outline, for the
+chip's grant and telemetry routes across the slice stack. These are the
+first track of each layer's grid and every fourth after it, a period of
+256 nm. M6 runs east and west over the full width, and M7 north and south
+over the full height. The floorplan puts an obstruction on each of them,
+and the block's power stacks cross M6 and M7 midway between two of them.
+The abstract blocks the rest of every layer that the block uses, M1 to M9,
+over the whole die. Each reserved track is open up to the wires on its
+neighbouring tracks, so a chip wire on it keeps its spacing. The chip's
+routes over the block must use exactly these tracks. The openings in the
+abstract's M6 and M7 obstructions show where they are, for example the M6
+track at y = 29.968 um.
+
+To carry a route from slice to slice, the chip must place each slice so that
+its M6 and M7 track grids fall on the chip's own. Slices along one route
+must stand at the same x for the M7 tracks or the same y for the M6 tracks,
+and in the same orientation. The rule check (``make check-rules``) reports
+every shape on a reserved track. It found 0 on layout-16, after the M8
+straps were moved clear of the SRAM edges (Static drop with a grid over each
+SRAM, in the run records).
 
 Power
 -----
 
 The block has two supplies, ``VDD`` and ``VSS``, with its pins on the M9
-straps of its mesh. The straps are 1.6 um wide, a ``VDD`` and a ``VSS``
-strap every 10.752 um. The
-power figures take each SRAM as 2.5 mW, 20 mW for the eight, as the
-specification's limits state. The logic's power has not been estimated yet.
-The workload run of the bench gives its activity.
+straps of its mesh. The straps run north and south, 1.6 um wide, with a
+``VDD`` and a ``VSS`` strap every 10.752 um, 31 pins on each net. Below them
+the mesh has M8 straps, M5 straps with a grid of their own over each SRAM,
+and the M1 and M2 rails.
 
-The block is held to a static drop of 3% per rail, measured from its M9 pins.
-The drop of the chip's grid from the bumps to those pins adds to it, because
-drops in a hierarchy add. The chip's limit at the cells must therefore be
-shared out between the chip's grid and the block. If the chip's limit is also
-3%, the block's share must be lowered and the block signed off again at it.
-The drop has not been analysed on this block yet.
+The block is held to a static drop of 3% per rail, measured from its M9
+pins. The drop of the chip's grid from the bumps to those pins adds to it,
+because drops in a hierarchy add. The chip's grid must therefore stay within
+3% less the block's own drop, so that the cells see at most 3% in all.
 
-Reserved tracks
----------------
+=====  ===============  ===========================================
+rail   block's drop     chip's grid, from the bumps to the M9 pins
+=====  ===============  ===========================================
+VDD    1.86%            at most 1.14%
+VSS    1.58%            at most 1.42%
+=====  ===============  ===========================================
 
-One track in four on M6 and M7 is kept empty over the whole outline for the
-chip's grant and telemetry routes across the slice stack. They are the first
-track of each layer's grid and every fourth after it, with a period of
-256 nm. M6 runs east and west and M7 north and south. The floorplan puts an
-obstruction on each of them, and the block's power vias pass between them.
-The chip's routes must use exactly these tracks, and the LEF abstract must
-show them as free.
+The figures are from the grid of the current scripts, with the M8 straps
+moved, rebuilt on layout-14's routed wires (Static drop with a grid over
+each SRAM, in the run records). The drop is static, at TT, with the
+workload's activity, each SRAM at 2.5 mW and ideal supplies at every M9 pin,
+and the worst point is an SRAM at 13.0 mV. The sign-off of the final layout
+will give the final figures, which replace those in this table. The block's
+own limit stays at 3%, so a chip that needs a fixed share before then must
+have that limit lowered to 3% less its share and the block signed off at it.
 
 Scan
 ----
 
-The block has 32 scan chains of at most 600 flip-flops, from ``scan_in[k]``
-to ``scan_out[k]``, both on the west edge. Chain k takes the k-th horizontal
-strip of flip-flops from the south, and its pins sit beside that strip. The
-chains are stitched by location after placement, so their contents and
-lengths change with each layout. The flow writes them in shift order to
-``scan_chains.txt`` in its results. In layout-9 a chain holds about 342.
+The block has 32 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, of at
+most 600 flip-flops each. Every flip-flop is on a chain except the two of
+the reset synchronizer. The chains are stitched by location after global
+placement. The flops are put in one order band by band, first the south band
+stretch by stretch between the SRAM columns, then the middle band east to
+west, then the north band west to east. Within a stretch the order runs up
+and down columns 2 um wide. That order is cut into 32 chains of equal
+length, to within one flop, and the flow stops if a chain would pass 600.
+The contents and lengths of the chains therefore change with each layout.
+The flow writes them in shift order to ``scan_chains.txt`` in its results.
 
-Shift needs ``test_mode`` and ``scan_en`` at 1 and ``scan_clk`` running.
-The SRAMs are neither read nor written while ``scan_en`` is 1. ASAP7 scan
-flops have only an inverted output, so a chain may deliver its bits inverted.
-The scan shift check (``make scanshift``) finds the length and polarity of
-every chain from the stitched netlist, and the test patterns must follow it.
+Shift needs ``test_mode`` and ``scan_en`` at 1 and ``scan_clk`` running,
+within the budgets of the shift SDC. The SRAMs are neither read nor written
+while ``scan_en`` is 1. ASAP7 scan flops have only an inverted output, so a
+chain may deliver its bits inverted. The scan shift check (``make
+scanshift``) traces every chain of the stitched netlist against
+``scan_chains.txt``, shifts a pattern through every chain in simulation and
+reports each chain's length and polarity. The test patterns must follow it.
 
 Open
 ----
 
-- The views were built only from layout-13, whose routing left open nets,
-  so their parasitics and timing are early figures, and none is signed off.
-- The global route of layout-9 overflows on 43,633 tracks, mostly where
-  east-west wiring crosses the SRAM columns, which leave only M6.
-- The clock tree is the flow's trial tree. The planned trunk from the west
-  pin is not built, and insertion and skew are not settled until the tree is
-  timed on extracted wires.
-- Hold at FF, the IR drop and the power have not been analysed.
-- The SRAM timing rests on a typical-only view, so the read path figures are
-  estimates.
-- The share of the IR drop limit between the chip and the block must be
-  agreed with chip integration.
-- The outline is frozen, but the pin order and the scan chains change until
-  the final layout.
+- Layout-16 has not been through sign-off. The hold and port buffer misses
+  of layout-15 are repaired in it but not yet judged by sign-off, and
+  sign-off's own extraction has not timed its ECO.
+- The ECO of layout-16 placed its hold buffers without the placement's
+  padding (228 exceptions). The ECO now applies the padding first, and no
+  run record shows a layout made with it yet.
+- The timing audit behind the sdc, constrained, exceptions and clocks checks
+  needs about 250 minutes per mode at SS and has not been judged in a whole
+  run (Cost of the timing audit at SS on layout-13, in the run records).
+  The sign-off configuration now allows it 360 minutes.
+- No run of sign-off's function checks, the scan shift check, the views or
+  the pin order is recorded for layout-15 or layout-16, and no pin order has
+  been committed.
+- The clock tree is the flow's own. The planned M6 trunk from the west pin
+  is not built, and the tree leaves 23.3 ps of the insertion limit at SS on
+  layout-16.
+- The static drop in Power is of layout-14's wires, and the final figure,
+  with the chip's share, comes from the final layout's sign-off.
+- The SRAM timing rests on a typical-only view, so the figures named in
+  Hand-off views are estimates, and the chip's merge must supply the SRAM's
+  layout.
+- Abutment with the ingress and egress columns has not been checked for DRC,
+  since no layout of the neighbours is available.
