@@ -734,15 +734,21 @@ of the M6 reservation (6.144 um). Strap pitches and spacings are whole
 multiples of four tracks, and the stacks from M5 to M8 cross M6 and M7 in
 one cut midway between two reserved tracks, so every reserved track stays
 empty. The 1.6 um M9 straps are every 10.752 um and carry the block's power
-pins. The M5 straps that cross each SRAM join its M4 power pins. The kit
-gives M8 and M9 no resistance, so the wire values give them one for the drop
-analysis.
+pins. Each SRAM has a grid of its own, a pair of M5 straps every four M7
+periods joined to its M4 power pins and stacked to M8 between the reserved
+tracks. The M8 straps are shifted by whole M6 periods until none crosses an
+SRAM's edge or its halo, so that every stack is a full crossing midway
+between two reserved tracks. The kit gives M8 and M9 no resistance, so the
+wire values give them one for the drop analysis.
 
 The static drop must stay within 3% per rail, with each SRAM taken as
 2.5 mW (20 mW for the eight). The slice has no inner levels, so the whole
 3% is its own, measured from its M9 pins. On the chip the drop of the chip's
 own grid to these pins adds to it, and the integration notes say how that is
-to be shared. The drop has not been analysed yet.
+to be shared. Sign-off measured 1.86% on VDD and 1.58% on VSS on layout-16,
+worst at the SRAMs of output 0 (Detailed route, ECO and sign-off checks of
+layout-15 and layout-16). Layout-13, whose core straps crossed each SRAM
+only once or twice, had 8.49% and 7.54%.
 
 Timing budget
 -------------
