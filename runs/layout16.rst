@@ -61,3 +61,27 @@ The route stage took 156 s in all. The rule check then found 0 clock-layer
 and 0 reserved-track exceptions, but 228 padding exceptions: the ECO had
 legalized its hold buffers without the placement's padding, against cells
 with five or more signal pins. The ECO now sources the padding first.
+
+Sign-off was run on layout-16 as on layout-15, with the function checks
+left out (``--only``, ``-j 6``, 29 minutes). Every check passed: routing,
+DRC, LVS, parasitics, crossings, equivalence, structure, placement, grid,
+macros, corners, power, IR, slack and electrical. The items that failed were
+the pending rows that no longer had a miss under them, and the goals check,
+which had no bench figure in a run without the bench.
+
+=====================  ======================  ======================
+figure                 layout-15               layout-16
+=====================  ======================  ======================
+setup, worst (SS)      +42.6 ps                +39.4 ps
+hold, worst            -1.9 ps (shift, FF)     +5.6 ps (shift, FF)
+hold, func at FF       -0.8 ps                 +9.7 ps
+static drop VDD / VSS  within 3%               1.86% / 1.58%
+power at TT            78.7 mW                 78.2 mW
+cell area              8,800.8 um2             8,856.7 um2
+placed cells           n/a                     60,887
+wire                   823,220 um              824,206 um
+=====================  ======================  ======================
+
+The clock tree on the flow's extraction of layout-16 had 326.7 ps of
+insertion and 52.1 ps of skew at SS, 244.6 and 41.8 ps at TT and 199.3 and
+38.9 ps at FF (``make checks``).

@@ -39,3 +39,5 @@ layout-15a,grt,-120.6,,-7.4,14977,,,layout15.rst,real
 layout-15b,grt,18.7,,-12.5,64,,,layout15.rst,real
 layout-15c,grt,25.6,,-13.5,65,,,layout15.rst,real
 layout-15d,grt,17.7,,-0.1,85,,,layout15.rst,real
+layout-15,route,42.6,0.0,-1.9,85,0,8800.8,layout16.rst,real
+layout-16,route,39.4,0.0,5.6,85,0,8856.7,layout16.rst,real
