@@ -23,7 +23,7 @@ include mk/simchecks.mk
 signoff: final
 	status=0; \
 	signoff run signoff/marsala_xbar.toml --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) -k checks fourstate scanshift || status=1; \
+	$(MAKE) -k checks check-views fourstate scanshift || status=1; \
 	exit $$status
 
 # Landing checks, as .ci/run runs them
