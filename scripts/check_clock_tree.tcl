@@ -91,6 +91,17 @@ proc measure {corner} {
     if {![file isfile $spef]} { error "SPEF not found: $spef" }
     read_spef $spef
     set parasitics "SPEF $spef"
+
+    # A net that the SPEF misses is timed without its wire, so it fails
+    with_output_to_variable annotation { report_parasitic_annotation }
+    foreach kind {unannotated {partially unannotated}} {
+      if {![regexp "Found (\\d+) $kind drivers" $annotation -> missing]} {
+        error "parasitic annotation not reported"
+      }
+      if {$missing > 0} {
+        error "$missing $kind drivers in $spef"
+      }
+    }
   } else {
     set layer [setting CLOCK_WIRE_LAYER M6]
     source $platform/setRC.tcl
