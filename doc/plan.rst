@@ -809,11 +809,34 @@ wire, which would give about 250 ps for the wire alone.
    * - total, against 350 ps
      - 325 to 375 ps
 
-The trunk and taps are not built yet. The trial trees so far are the flow's
-own tree builder, with clock nets above the leaf buffers on M6 and M7. Each
-SRAM clock pin is 25 fF, as much as about 50 flip-flops, so the SRAM clock
-pins are taken off the clock nets before the tree. After it each SRAM gets
-its own driver beside its pins, fed from the net above the nearest leaf
+The trunk and taps are built by script before the tree builder runs, when
+``CLOCK_TRUNK`` is 1. The clock mux moves next to the west clock pin, and a
+``BUFx24`` there drives the M6 trunk to the centre of the core. Two buffers
+at the centre split it: one feeds two half buffers, four branch buffers
+(one over each output unit) and the 16 column taps, and the other feeds the
+same pattern of port branches and port taps for the input port registers
+of the north band. The tree builder makes the leaf trees below the taps and
+below the four clock gates, which take their clock from the centre ahead of
+the branches. The port registers get one leaf level of their own, clusters
+of 32 neighbours, so that they are clocked about 15 ps ahead of the mean
+arrival (section Port hold below). The mux and every buffer above the
+leaves are SLVT, and the nets above the leaf buffers get a rule of double
+width and spacing on M6 and M7. The reset synchronizer takes ``clk`` ahead
+of the mux, so it gets a chain of buffers long enough to bring it to the
+mean arrival.
+
+On layout-14 this tree, built then without the half buffers, measured
+369 ps of insertion and 85 ps of skew at SS on extracted wires, against
+327 ps and 35 ps for the flow's own tree on the same placement. Its branch
+inputs, up to 124 um from the centre, saw 134 to 222 ps of slew. The half
+buffers keep every trunk wire under about 85 um, but that tree has not been
+routed yet, so the flow's own tree stays in use (``CLOCK_TRUNK = 0``), with
+its upper clock nets routed first on M6 and M7. The figures are in the run
+record Planned clock tree on layout-14.
+
+Each SRAM clock pin is 25 fF, as much as about 50 flip-flops, so the SRAM
+clock pins are taken off the clock nets before the tree. After it each SRAM
+gets its own driver beside its pins, fed from the net above the nearest leaf
 buffer of its output's gated tree, and sized from BUFx4 to BUFx12f to bring
 its arrival nearest the mean of those registers. In layout-9 every SRAM got a
 ``BUFx12f``.
@@ -847,7 +870,25 @@ These come from the project's tree check, with the clock wires at the M6
 values. The flow's own report, which takes the mean of M6 and M7 and the
 router's estimate, gives 253.1 to 371.3 ps at SS, a spread of 118.2 ps. The
 two disagree by up to 110 ps, so insertion and skew are not settled until the
-tree is timed on extracted wires.
+tree is timed on extracted wires. On layout-14's routed database the same
+check read 311.9 ps and 38.2 ps at SS, 196.7 ps and 35.7 ps at FF and
+238.0 ps and 34.8 ps at TT, so its placement figures are 50 to 70 ps low.
+
+Port hold
+^^^^^^^^^
+
+The input budgets count from the mean arrival through a reference register,
+and the input minimum delay is 0 ps. A hold check at a port register then
+gets no credit for the clock path that it shares with the reference, so the
+5% derates act on the whole latency (about 28 ps at SS and 18 at FF), and
+the clock mux, which takes ``clk`` on two inputs, adds up to 15 ps between
+its early and late arcs. With the hold uncertainty and the flop's hold time
+that is 40 to 80 ps before repair. Sign-off allows a port register at most
+30 ps from the mean at every corner, so an earlier clock takes only part of
+it, and the rest is delay cells, about two for each port bit. The built tree
+took hold repair from 9,882 to 9,623 cells at CTS. A single delay cell for
+each bit is out of reach, since the longest, ``HB4xp67``, gives about 35 ps
+at FF.
 
 Sizes and margins
 -----------------

@@ -91,6 +91,32 @@ export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place_post.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_pre.tcl
+# Trunk, branches and taps by script, leaf trees by the tree builder
+# (CLOCK_TRUNK = 1). With four branches straight from the centre, layout-14
+# measured 369 ps of insertion and 85 ps of skew at SS on extracted wires,
+# against 327 and 35 for the tree builder alone, so that stays in use until
+# the tree with halves has been routed. The mux and the buffers above the
+# taps are SLVT, which took 36 ps off the insertion at the slow corner.
+export CLOCK_TRUNK ?= 0
+export CLOCK_PORT = clk
+export CLOCK_TAPS = 16
+export CLOCK_TRUNK_VT = SL
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_BRANCH_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_LEAF_ARGS = -sink_clustering_size 32 -sink_clustering_max_diameter 20
+# Input port registers of the north band: own taps and one leaf level, with
+# the port branches sized to lead the mean arrival by this much (ps) at SS
+export CLOCK_PORT_INPUTS = req_valid* req_port* req_mgmt ing_data* ing_valid* ing_sop* ing_eop* \
+  egr_credit* scan_in*
+export CLOCK_PORT_TAP_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_PORT_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_PORT_CLUSTER = 32
+export CLOCK_PORT_BRANCH_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CLOCK_PORT_LEAD = 20
+# Reset synchronizer, on clk ahead of the mux
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5

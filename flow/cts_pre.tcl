@@ -15,3 +15,7 @@ foreach inst [$block getInsts] {
   }
   odb::dbStringProperty_create $inst clock_net $clock_net
 }
+
+if { $::env(CLOCK_TRUNK) } {
+  source $::env(LAYOUT_DIR)/clock_trunk.tcl
+}

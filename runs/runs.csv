@@ -35,3 +35,7 @@ layout-14b,grt,,,,35250,,,layout14.rst,real
 layout-14,grt,,,,6333,,,layout14.rst,real
 layout-14,grt-setup,-38.1,,-3.2,,,,layout14.rst,real
 layout-14,route,,,,,4137,,layout14.rst,real
+layout-14-trunk,cts,38.9,0.0,9.1,,,,clock_tree.rst,real
+layout-14-trunk,grt,,,,6596,,,clock_tree.rst,real
+layout-14-trunk,grt-setup,-6.3,,-42.1,,,,clock_tree.rst,real
+layout-14-trunk,route,,,,,3538,,clock_tree.rst,real
