@@ -825,13 +825,17 @@ width and spacing on M6 and M7. The reset synchronizer takes ``clk`` ahead
 of the mux, so it gets a chain of buffers long enough to bring it to the
 mean arrival.
 
-On layout-14 this tree, built then without the half buffers, measured
-369 ps of insertion and 85 ps of skew at SS on extracted wires, against
-327 ps and 35 ps for the flow's own tree on the same placement. Its branch
-inputs, up to 124 um from the centre, saw 134 to 222 ps of slew. The half
-buffers keep every trunk wire under about 85 um, but that tree has not been
-routed yet, so the flow's own tree stays in use (``CLOCK_TRUNK = 0``), with
-its upper clock nets routed first on M6 and M7. The figures are in the run
+This tree is not used. On layout-14, built without the half buffers, it
+measured 369 ps of insertion and 85 ps of skew at SS on extracted wires (the
+router's timer, with the SDC's clock driver),
+against 327 ps and 35 ps for the flow's own tree on the same placement,
+because its branch inputs, up to 124 um from the centre, saw 134 to 222 ps
+of slew. With the half buffers it reached 430 ps on the global route's
+wires. The routed trunk wires on M6 and M7 are much longer and slower than
+the placement estimate, and the flow's tree, whose upper levels span less,
+meets both limits. The clock therefore comes from the flow's tree builder
+(``CLOCK_TRUNK = 0``), with the SRAM drivers below, and its nets above the
+leaf buffers are routed first on M6 and M7. The figures are in the run
 record Planned clock tree on layout-14.
 
 Each SRAM clock pin is 25 fF, as much as about 50 flip-flops, so the SRAM
@@ -885,10 +889,10 @@ the clock mux, which takes ``clk`` on two inputs, adds up to 15 ps between
 its early and late arcs. With the hold uncertainty and the flop's hold time
 that is 40 to 80 ps before repair. Sign-off allows a port register at most
 30 ps from the mean at every corner, so an earlier clock takes only part of
-it, and the rest is delay cells, about two for each port bit. The built tree
-took hold repair from 9,882 to 9,623 cells at CTS. A single delay cell for
-each bit is out of reach, since the longest, ``HB4xp67``, gives about 35 ps
-at FF.
+it, and the rest is delay cells, about two for each port bit. The built tree,
+with its port registers 13 ps ahead of the mean, took hold repair only from
+9,882 to 9,623 cells at CTS. A single delay cell for each bit is out of
+reach, since the longest, ``HB4xp67``, gives about 35 ps at FF.
 
 Sizes and margins
 -----------------

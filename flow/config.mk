@@ -92,11 +92,10 @@ export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place_post.tcl
 # Clock tree
 export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_pre.tcl
 # Trunk, branches and taps by script, leaf trees by the tree builder
-# (CLOCK_TRUNK = 1). With four branches straight from the centre, layout-14
-# measured 369 ps of insertion and 85 ps of skew at SS on extracted wires,
-# against 327 and 35 for the tree builder alone, so that stays in use until
-# the tree with halves has been routed. The mux and the buffers above the
-# taps are SLVT, which took 36 ps off the insertion at the slow corner.
+# (CLOCK_TRUNK = 1). On layout-14 it measured 369 ps of insertion and 85 ps
+# of skew at SS on extracted wires, and 430 ps with halves on the global
+# route, against 327 and 35 for the tree builder alone, which stays in use.
+# The mux and the buffers above the taps are SLVT.
 export CLOCK_TRUNK ?= 0
 export CLOCK_PORT = clk
 export CLOCK_TAPS = 16

@@ -162,11 +162,21 @@ are the cause. Each branch buffer hangs on one net from the centre, up to
 
 The global route had already shown it (``clock_branch_3/A`` at 226 ps of
 slew, and a hold miss of -42.1 ps after its repair against -3.2 ps for
-layout-14). ``flow/clock_trunk.tcl`` now puts a half buffer between the
-centre and each pair of branches, so that no trunk wire is longer than
-about 85 um. At placement that tree estimates 330 ps at its latest register
-(SS, with the SDC's clock driver) against 304 ps without halves, so its
-margin on extracted wires is small, and it has not been routed.
+layout-14). A second tree with a half buffer between the centre and each
+pair of branches, so that no trunk wire is longer than about 85 um, was
+then built and globally routed. It estimated 330 ps at its latest register
+at placement, but on the global route's wires the half inputs still saw 146
+to 195 ps of slew and the registers arrived at 302 to 430 ps (mean 363 ps),
+with -81.2 ps of setup and -58.4 ps of hold after the repair. Hold repair at
+CTS took 10,144 cells. The routed wires of the trunk, on M6 and M7 beside
+the reserved tracks, are far longer and slower than the straight lines that
+the placement estimate assumes, and the flow's tree, whose upper levels span
+less, does better.
+
+The plan is changed accordingly. The flow's tree builder stays, with the
+SRAM drivers, the upper nets routed first on M6 and M7 and no clock-layer
+exception. The scripts stay in the flow behind ``CLOCK_TRUNK``, with the
+halves, for a later trial with repeaters on the trunk.
 
 The project's check read the built tree's SPEF wrongly: 201 drivers were
 only partly annotated, so the trunk nets were timed without their wires and
@@ -182,11 +192,15 @@ ones above.
 Not done
 --------
 
-* The tree with halves was not routed, and no corner was timed at TT on
-  extracted wires.
+* The tree with halves was not detail-routed, and the built tree was not
+  timed at TT on extracted wires.
 * Neither routed database is clean, so both SPEFs have open and shorted
   nets, and the figures are those of an unfinished route.
 * The cause of the partly annotated drivers was not found. The new nets
   carry the names of their buffers, which may confuse the SPEF reader.
+* The input port registers keep the flow's tree, so their hold cells stay
+  as on layout-14 (8,456 on input port paths at CTS, 9,882 in all). A port
+  lead inside the flow's tree (``insert_buffer -load_pins`` on the other
+  leaves is the tool's way, and it delays the rest) was not tried.
 * The clocks check of sign-off was not run. Its port-register window is
   read here as 30 ps on ASAP7 (sign-off's help gives "5% or 30").
