@@ -41,3 +41,9 @@ layout-15c,grt,25.6,,-13.5,65,,,layout15.rst,real
 layout-15d,grt,17.7,,-0.1,85,,,layout15.rst,real
 layout-15,route,42.6,0.0,-1.9,85,0,8800.8,layout16.rst,real
 layout-16,route,39.4,0.0,5.6,85,0,8856.7,layout16.rst,real
+layout-14-trunk,cts,38.9,0.0,9.1,,,,clock_tree.rst,real
+layout-14-trunk,grt,,,,6596,,,clock_tree.rst,real
+layout-14-trunk,grt-setup,-6.3,,-42.1,,,,clock_tree.rst,real
+layout-14-trunk,route,,,,,3538,,clock_tree.rst,real
+layout-14-halves,cts,44.2,0.0,9.6,,,,clock_tree.rst,real
+layout-14-halves,grt-setup,-81.2,,-58.4,6290,,,clock_tree.rst,real
