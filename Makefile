@@ -17,13 +17,14 @@ include mk/views.mk
 include mk/checks.mk
 include mk/simchecks.mk
 
-# Whole sign-off from a clean checkout: the layout to GDS, the command, then
-# the project's own checks. The command's verdict is in its report, and a
-# failing own check fails the target.
+# Whole sign-off from a clean checkout: the layout to GDS, the project's own
+# checks with the hand-off views and pin order, then the command, which takes
+# hours. The command's verdict is in its report, and any failure fails the
+# target.
 signoff: final
 	status=0; \
+	$(MAKE) -k checks views pin-order fourstate scanshift || status=1; \
 	signoff run signoff/marsala_xbar.toml --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) -k checks check-views fourstate scanshift || status=1; \
 	exit $$status
 
 # Landing checks, as .ci/run runs them
