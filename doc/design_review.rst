@@ -332,8 +332,14 @@ floorplan change made for CL-1.
      - The timing audit behind the sdc, constrained, exceptions and clocks
        checks did not end within 180 minutes in either mode.
      - high
-     - Not run yet.
-     - not run yet
+     - A search from one input costs 2.9 to 3.2 s at SS, about the same for
+       every input, because the timer visits every timing check. No input
+       gates or selects the clock, so nothing in the design or the SDC
+       causes it. ``patience`` is 6, and the four checks stay in
+       ``signoff/pending`` with the measured time until a whole run judges
+       them.
+     - Cost of the timing audit at SS on layout-13 (run records), and the
+       whole sign-off run of the release layout
    * - CL-3
      - 347 ports met logic with no buffer, and buffering all 5,014 ports
        raised the overflow from 6,333 to 35,250 tracks.
@@ -345,20 +351,34 @@ floorplan change made for CL-1.
    * - CL-4
      - About 8,400 hold cells on the input port paths in the north band.
      - medium
-     - Not run yet.
-     - not run yet
+     - A port lead on their own taps saved 420 to 920 hold cells at the
+       tree but went with the built trunk, which missed its limits. Longer
+       hold cells only gave more cells (``HB4xp67`` alone 9,268, ``HB3`` and
+       ``HB4`` 11,033 with a miss of 47.7 ps), so ``HOLD_CELLS`` stays
+       ``HB*xp67*``. The miss comes from the reference register and the
+       derates on the whole latency, not from a late port register, which
+       sits 0.8 ps from the mean on the flow's tree.
+     - Planned clock tree on layout-14 (run records), trials and port
+       register offsets at SS and FF
    * - CL-5
      - The clock tree is the flow's stock builder, not the planned trunk,
        with 72.1 ps of skew and 83 clock-layer exceptions.
      - high
-     - Not run yet.
-     - ``make checks`` on layout-15, clock layers 0 exceptions, skew 58.3 ps
-       at SS on the flow's parasitics
+     - The planned trunk was built by script (``CLOCK_TRUNK = 1``) and
+       routed. On extracted wires it reached 368.6 ps of insertion and
+       84.8 ps of skew at SS, so the plan now keeps the flow's tree, with
+       the SRAM drivers and the upper nets routed first on M6 and M7.
+     - Planned clock tree on layout-14 (run records), and ``make checks``
+       on the release layout on extracted parasitics (insertion and skew
+       at SS, TT and FF, clock layers 0 exceptions)
    * - CL-6
      - Static IR drop 8.49% on VDD and 7.54% on VSS against 3%.
      - high
-     - Not run yet.
-     - not run yet
+     - The SRAMs' M5 grid brought it to 1.59% and 1.58%. Its M8 straps then
+       move up by six M6 periods, clear of every SRAM edge, so that no
+       stack lands on a reserved track.
+     - Static drop with a grid over each SRAM (run records), and sign-off
+       ir on layout-16 and the release layout (1.86% on VDD, 1.58% on VSS)
    * - CL-7
      - The outline was recomputed from each netlist at 46%.
      - medium
@@ -380,8 +400,12 @@ floorplan change made for CL-1.
    * - CL-10
      - Four mutants survive.
      - medium
-     - Not run yet.
-     - not run yet
+     - The interface specification states the full counter's outcome, and
+       ``test=errors`` drives request streams on every pair. ``test=testmode``
+       checks ready in test mode. For the clock-gate enable stuck at 1 and
+       two others, the bench plan says why no pin shows the change.
+     - sign-off mutants, 28 of 30 and 19 of 20 caught (plan, section
+       Verification, Mutants)
    * - CL-11
      - Review of the CL-1 change. A buffered output port lost its net's
        name to the netlist writer, an unmatched far register went west
@@ -392,4 +416,5 @@ floorplan change made for CL-1.
      - The port keeps its net. The flow stops on an unmatched chain
        register (FLW-911, FLW-912) and warns when wings are needed
        (FLW-913). The plan gives the far part's two legs.
-     - layout-16
+     - layout-16 and the release layout (``make check-floorplan``, with
+       the case ``no_spread`` in the self-test)
