@@ -47,3 +47,4 @@ layout-14-trunk,grt-setup,-6.3,,-42.1,,,,clock_tree.rst,real
 layout-14-trunk,route,,,,,3538,,clock_tree.rst,real
 layout-14-halves,cts,44.2,0.0,9.6,,,,clock_tree.rst,real
 layout-14-halves,grt-setup,-81.2,,-58.4,6290,,,clock_tree.rst,real
+layout-18,route,39.4,0.0,5.7,79,0,8856.7,layout18.rst,real

@@ -1,0 +1,126 @@
+Layout-18, the release layout
+=============================
+
+Layout-18 is the layout that ``make signoff`` built from a clean checkout
+of commit dbcff4d, with ``FLOW_CORES=8``. Its inputs are those of layout-17
+(frozen RTL, the floorplan with the spread outputs, port buffers, the SRAM
+grid with its M8 straps moved, the hold ECO with padding, and the flow's
+clock tree). A second build in another work tree gave the same
+``6_final.def`` and ``6_final.v`` byte for byte, so the flow repeats at a
+pinned thread count. Only the GDS differs, in its time stamps.
+
+.. image:: route_release.png
+   :width: 100%
+
+The picture is the routed layout (``make flow-picture
+FLOW_REPORT_STAGE=6_final``, reduced to 1,000 pixels). The SRAM pairs sit
+on the south edge, with outputs 1 and 2 moved outward around the
+scheduling unit.
+
+Flow
+----
+
+===================================  =========================================
+step                                 result
+===================================  =========================================
+global route                         79 tracks over the adjusted capacity on
+                                     79 edges, all with free tracks
+detailed route                       0 violations, 0 antenna violations
+ECO after the route                  542 hold buffers, 1,140 nets routed
+                                     again, hold -1.57 to +10.74 ps, setup
+                                     +32.86 ps before and after (flow's
+                                     extraction)
+cells                                60,887 placed, 44,376 logic cells,
+                                     8,856.7 um2, 49.4% utilization
+wire                                 824,599 um, 825,153 vias
+===================================  =========================================
+
+Project checks
+--------------
+
+``make signoff`` ran ``checks views pin-order fourstate scanshift`` first.
+All passed. From their logs:
+
+.. code-block:: text
+
+   clock_layers PASS 0 exceptions on 51 nets
+   padding PASS 0 exceptions
+   reserved_tracks PASS 0 exceptions
+   CHECK rules PASS
+   CHECK floorplan PASS
+   vt_share PASS SLVT 2325 of 60887 cells, 3.82% (at most 32%)
+   insertion PASS ss: 326.7 ps (at most 350)
+   skew PASS ss: 52.1 ps (at most 80)
+   insertion PASS ff: 199.3 ps (at most 350)
+   skew PASS ff: 38.9 ps (at most 80)
+   insertion PASS tt: 244.6 ps (at most 350)
+   skew PASS tt: 41.8 ps (at most 80)
+   ports PASS 5082 pins alike in the LEF, the netlist and both models
+   corners PASS 560 of 560 outputs timed from the clock, 0 of them not faster at fast, least ratio of earliest times 1.42
+   CHECK views PASS
+   FOURSTATE PASS: no unknown control output in 400 cycles after reset (exit 0, 0.6 s, build/fourstate/netlist/sim.log)
+   SCAN PASS: 32 chains, longest 334 flops, pattern of 366 bits
+
+The clock tree figures are on the flow's SPEF of the final layout. The
+pin order went to ``build/flow/pin_order.csv``, committed as
+``doc/pin_order.csv``.
+
+Sign-off
+--------
+
+The whole sign-off run of ``make signoff`` started at the beginning of the
+session, with ``patience = 6``. Every check other than the four behind the
+timing audit passed within 17 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 155 s
+   PASS  lvs          7 of 7 items passed, 335 s
+   PASS  parasitics   3 of 3 items passed, 577 s
+   PASS  electrical   13 of 13 items passed, 578 s
+   PASS  corners      11 of 11 items passed, 580 s
+   PASS  slack        36 of 36 items passed, 580 s
+   PASS  routing      6 of 6 items passed, 713 s
+   PASS  gatesim      22 of 22 items passed, 738 s
+   PASS  drc          3 of 3 items passed, 767 s
+   PASS  mutants      2 of 2 items passed, 800 s
+   PASS  power        3 of 3 items passed, 881 s
+   PASS  ir           2 of 2 items passed, 996 s
+
+A run of ``--only design,size,placement,bench,routing,slack,power
+--record`` on the same layout wrote the figures below to
+``runs/signoff.csv``, which held layout-13's until then:
+
+==================  ========  ========  ========
+slack, ps           SS        TT        FF
+==================  ========  ========  ========
+setup, func         +39.4     +233.2    +266.5
+hold, func          +15.9     +18.1     +9.8
+setup, shift        +5,402.8  +5,550.5  +5,634.9
+hold, shift         +9.9      +13.8     +5.7
+==================  ========  ========  ========
+
+===========================  ==================================
+figure                       value
+===========================  ==================================
+power at TT                  78.2 mW (57.1 mW in the SRAMs)
+static drop                  1.86% on VDD, 1.58% on VSS
+DRC                          32,260 markers, all of classes a
+                             stock block has
+router violations            0
+===========================  ==================================
+
+The DRC markers are those of the kit's cells and vias that any ASAP7 block
+shows (``V5.M6.AUX.2`` 12,666, ``V4.M5.AUX.2`` 6,146 and ``M1.S.2`` 2,903
+the largest), which sign-off's drc check accepts.
+
+Timing audit
+------------
+
+The audit of the functional mode reached its per-port searches at 21:02,
+seven minutes after it started, and the shift audit a little later. Their
+tables then grew by 0.7 to 5.7 s a port, 3.5 to 4 s on average over
+four-minute windows, on a machine that ran one more sign-off run beside
+them. At that rate the 4,519 inputs of each mode need 4 to 5 hours.
