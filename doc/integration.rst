@@ -18,14 +18,10 @@ The outline was frozen at RTL freeze (commit 403ed43). The die is
 State of the layout
 -------------------
 
-The block is not signed off. Its latest layouts are layout-15 and
-layout-16, both of the frozen RTL, and both route with 0 violations.
-Layout-15 went through the sign-off checks of the layout. Layout-16 adds
-the fixes that they called for, among them a hold ECO on the routed wires,
-and has not been through sign-off yet (Detailed route, ECO and sign-off
-checks of layout-15 and layout-16, in the run records). The final figures
-will come from the sign-off of the final layout. Until then the table gives
-the latest figure of each check with the run that made it.
+The released layout is layout-18, which ``make signoff`` built from a clean
+checkout of commit dbcff4d (Layout-18, the release layout, in the run
+records). Its timing audit had not ended when these notes were written, so the block is not signed off yet. The table gives its figures, each from that run
+unless the last column says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -35,49 +31,46 @@ the latest figure of each check with the run that made it.
      - result
      - run
    * - detailed route
-     - 0 violations
-     - layout-15, layout-16
+     - 0 violations, 0 open nets
+     - flow, sign-off routing
    * - DRC
-     - no class of error beyond a stock block's
-     - layout-15 sign-off
+     - no class of error beyond a stock block's (32,260 markers of the
+       kit's own classes)
+     - sign-off drc
    * - LVS, parasitics
      - no shorts or opens, every loaded net annotated
-     - layout-15 sign-off
+     - sign-off lvs, parasitics
    * - reset crossing
      - no finding
-     - layout-15 sign-off
+     - sign-off crossings
    * - setup at SS
-     - +42.6 ps (estimate, see Hand-off views)
-     - layout-15 sign-off
+     - +39.4 ps in ``func``, +5,402.8 ps in ``shift`` (estimate, see
+       Hand-off views)
+     - sign-off slack
    * - hold at SS and FF
-     - -1.9 ps worst, 7 endpoints, all on paths from scan inputs
-     - layout-15 sign-off
-   * - hold after the ECO
-     - +10.7 ps, with setup at +32.9 ps, on the flow's extraction
-     - layout-16
+     - +5.7 ps worst (``shift`` at FF), +9.8 ps in ``func`` at FF
+     - sign-off slack
    * - clock insertion and skew
      - within 350 ps and 80 ps at every corner (Clocks)
-     - layout-16
+     - ``make check-clock-tree``
    * - static drop
-     - within 3% on both rails, on the grid before the M8 straps moved
-       (figures under Power)
-     - layout-15 sign-off
+     - 1.86% on ``VDD``, 1.58% on ``VSS`` (Power)
+     - sign-off ir
    * - power at TT
-     - 78.7 mW, with each SRAM taken as 2.5 mW (estimate)
-     - layout-15 sign-off
-   * - slew, capacitance
-     - pass
-     - layout-15 sign-off
-   * - port buffers
-     - 3 of 511 removed by timing repair, kept from repair since layout-16
-     - layout-15 sign-off
+     - 78.2 mW, with each SRAM taken as 2.5 mW (estimate)
+     - sign-off power
+   * - slew, capacitance, port buffers
+     - pass, 511 port buffers
+     - sign-off electrical
    * - manufacturability rules
-     - 0 clock-layer and 0 reserved-track exceptions, 228 padding exceptions
-       at the ECO's hold buffers
-     - layout-16
+     - 0 clock-layer, 0 padding and 0 reserved-track exceptions
+     - ``make check-rules``
+   * - hand-off views
+     - pass
+     - ``make views``
    * - timing audit (sdc, constrained, exceptions, clocks)
-     - not judged
-     - none
+     - not judged, the audit needs 4 to 5 hours a mode
+     - sign-off
 
 Ports and modes
 ---------------
@@ -230,8 +223,8 @@ Clocks
 
 The tree is built by the flow from the ``clk`` pin through the clock mux.
 Clock nets above the last buffer level run on M6 and M7 only, and each SRAM
-has a clock driver of its own beside its pins. On layout-16 the tree met its
-limits at every corner, on the flow's extraction:
+has a clock driver of its own beside its pins. On layout-18 the tree met its
+limits at every corner, on the flow's extraction of the final layout:
 
 ======  ===========  ========
 corner  insertion    skew
@@ -409,8 +402,9 @@ Pin order
 ``PIN_ORDER_LAYOUT`` names another layout, a DEF or a database, and
 ``PIN_ORDER_FILE`` another output. The script stops without a file if any
 signal port lacks exactly one placed pin on a die edge. The copy for the
-neighbours will be committed as ``doc/pin_order.csv``, written from the
-final layout.
+neighbours is ``doc/pin_order.csv``, written by ``make signoff`` from
+layout-18 and committed unchanged. It holds 5,082 pins, 4,739 on the north
+edge, 274 on the south and 69 on the west.
 
 The file begins with four lines starting with ``#``, which name the script
 and the layout that it read and give the die size, the direction of the
@@ -500,8 +494,8 @@ To carry a route from slice to slice, the chip must place each slice so that
 its M6 and M7 track grids fall on the chip's own. Slices along one route
 must stand at the same x for the M7 tracks or the same y for the M6 tracks,
 and in the same orientation. The rule check (``make check-rules``) reports
-every shape on a reserved track. It found 0 on layout-16, after the M8
-straps were moved clear of the SRAM edges (Static drop with a grid over each
+every shape on a reserved track. It found 0 on layout-18, with the M8
+straps moved clear of the SRAM edges (Static drop with a grid over each
 SRAM, in the run records).
 
 Power
@@ -525,14 +519,12 @@ VDD    1.86%            at most 1.14%
 VSS    1.58%            at most 1.42%
 =====  ===============  ===========================================
 
-The figures are from the grid of the current scripts, with the M8 straps
-moved, rebuilt on layout-14's routed wires (Static drop with a grid over
-each SRAM, in the run records). The drop is static, at TT, with the
-workload's activity, each SRAM at 2.5 mW and ideal supplies at every M9 pin,
-and the worst point is an SRAM at 13.0 mV. The sign-off of the final layout
-will give the final figures, which replace those in this table. The block's
-own limit stays at 3%, so a chip that needs a fixed share before then must
-have that limit lowered to 3% less its share and the block signed off at it.
+The figures are from the sign-off of layout-18. The drop is static, at
+TT, with the workload's activity, each SRAM at 2.5 mW and ideal supplies at
+every M9 pin, and the worst point is an SRAM at 13.0 mV on ``VDD`` and
+11.1 mV on ``VSS``. The block's own limit is 3%, so a chip that needs a
+larger share for its grid must have that limit lowered to 3% less its
+share and the block signed off again at it.
 
 Scan
 ----
@@ -559,26 +551,17 @@ reports each chain's length and polarity. The test patterns must follow it.
 Open
 ----
 
-- Layout-16 has not been through sign-off. The hold and port buffer misses
-  of layout-15 are repaired in it but not yet judged by sign-off, and
-  sign-off's own extraction has not timed its ECO.
-- The ECO of layout-16 placed its hold buffers without the placement's
-  padding (228 exceptions). The ECO now applies the padding first, and no
-  run record shows a layout made with it yet.
 - The timing audit behind the sdc, constrained, exceptions and clocks checks
-  needs about 250 minutes per mode at SS and has not been judged in a whole
-  run (Cost of the timing audit at SS on layout-13, in the run records).
-  The sign-off configuration now allows it 360 minutes.
-- No run of sign-off's function checks, the scan shift check, the views or
-  the pin order is recorded for layout-15 or layout-16, and no pin order has
-  been committed.
-- The clock tree is the flow's own. The planned M6 trunk from the west pin
-  is not built, and the tree leaves 23.3 ps of the insertion limit at SS on
-  layout-16.
-- The static drop in Power is of layout-14's wires, and the final figure,
-  with the chip's share, comes from the final layout's sign-off.
+  had not ended on layout-18 (Layout-18, the release layout, in the run
+  records). Until it does, the port budgets, the clock-pin slew and the port
+  registers' offsets from the mean arrival are not judged, and the block is
+  not signed off.
 - The SRAM timing rests on a typical-only view, so the figures named in
   Hand-off views are estimates, and the chip's merge must supply the SRAM's
   layout.
 - Abutment with the ingress and egress columns has not been checked for DRC,
   since no layout of the neighbours is available.
+- The clock tree is the flow's own, not the planned M6 trunk from the west
+  pin, which missed insertion and skew on its routed wires (Planned clock
+  tree on layout-14, in the run records). It leaves 23.3 ps of the insertion
+  limit at SS.
