@@ -1085,10 +1085,12 @@ Planned and measured
    * - standard cells
      - about 50,000 placed
      - 46,947 at the first synthesis, 47,092 with the chain registers,
-       56,217 placed and 68,026 after the trial tree (layout-9)
+       56,217 placed and 68,026 after the trial tree (layout-9), 60,887
+       placed with 44,376 logic cells on the release layout (layout-18)
    * - flip-flops
      - about 10,500
-     - 10,345 at the first synthesis, 10,939 with the chain registers
+     - 10,345 at the first synthesis, 10,939 with the chain registers,
+       10,683 on layout-18
    * - scheduling unit
      - 1,700 flip-flops, 8,700 cells, 1,350 um2
      - 2,653 flip-flops, 19,647 cells, 2,819 um2 with padding
@@ -1101,22 +1103,26 @@ Planned and measured
    * - SLVT share
      - at most 32%
      - 11% at the first synthesis, 17.6% placed and 12.6% after the trial
-       tree (layout-9)
+       tree (layout-9), 3.82% routed (layout-18)
    * - scheduling loop at SS
      - one cycle
-     - +51.0 ps placed, +4.2 ps after the trial tree (layout-9)
+     - +51.0 ps placed, +4.2 ps after the trial tree (layout-9), and
+       +39.4 ps for the whole block at sign-off (layout-18)
    * - clock insertion
      - at most 350 ps (estimate 325 to 375 ps)
-     - 239.2 ps, 258.1 ps with the functional SDC (layout-9 trial tree)
+     - 239.2 ps, 258.1 ps with the functional SDC (layout-9 trial tree),
+       326.7 ps at SS on extracted wires (layout-18)
    * - clock skew
      - at most 80 ps
-     - 71.0 ps, 77.9 ps with the functional SDC (layout-9 trial tree)
+     - 71.0 ps, 77.9 ps with the functional SDC (layout-9 trial tree),
+       52.1 ps at SS on extracted wires (layout-18)
    * - hold cells on input port paths
      - up to 8,962
      - 8,365 (layout-9 trial tree)
    * - global route overflow
      - none
-     - 43,633 tracks (layout-9)
+     - 43,633 tracks (layout-9), and on layout-18 79 tracks over the
+       adjusted capacity with free tracks on every edge
    * - sustained throughput
      - at least 94%
      - 100% (``test=workload``)
