@@ -6,68 +6,72 @@ edge, with a 32-cell buffer of two 64x64 two-port SRAMs behind each output. A
 round-robin scheduler grants an input a four-beat write window only against a
 free slot in the output's buffer, and each output drains its cells to its
 egress one cell per credit. The block is flat, one level named
-`marsala_xbar`, on ASAP7 at 1.0 GHz.
+`marsala_xbar`, on ASAP7 at 1.0 GHz, and the chip places it 128 times.
 
-![placed layout of layout-9](runs/place_scheduling.png)
+![routed layout of layout-18](runs/route_release.png)
 
-The picture is the placement of layout-9: the input slices along the north
-edge, the four SRAM pairs on the south edge, and the scheduling unit between
-the pairs of outputs 1 and 2.
+The picture is the routed release layout, layout-18: the input slices along
+the north edge, the four SRAM pairs on the south edge, and the scheduling
+unit between the pairs of outputs 1 and 2.
 
 ## State
 
-The block is **not signed off**. The RTL is frozen at commit 403ed43, with
-8,143.1 um2 of cells and a core of 329.99 x 66.42 um at 46% utilization
-(`doc/plan.rst`, Floorplan). The specification, the models and the
-testbench are complete at full size, and the bench, coverage and mutant
-checks pass. The design places with setup met at the slow corner and a
-clock tree within its insertion and skew limits. The first detailed route
-(layout-13) did not close: it ended with 5,252 router violations and 21 open
-nets, because the global route still overflows over the SRAM columns of
-outputs 2 and 3.
+Release 1.0 is layout-18, built by `make signoff` from a clean checkout of
+commit dbcff4d. Its layout is clean: 0 router violations, DRC and LVS
+passing, and zero exceptions to the manufacturability rules. Every check of
+the sign-off command passed on it, both modes at every corner included,
+except the four that wait on its timing audit (sdc, constrained, exceptions
+and clocks). The project's own checks, the hand-off views and the pin order
+passed as well.
 
-The whole sign-off ran to its verdict on layout-13 (`runs/signoff_second.rst`),
-which predates the freeze. It printed SIGNOFF FAIL after 190 minutes. Setup
-met in both modes at every corner on extracted parasitics, and the function,
-equivalence, structure, power and grid checks passed on the final netlist.
-Routing, DRC, LVS, static IR drop, hold at a scan input, slew on 29 pins,
-port buffers and the reset crossing did not. The timing audits behind the
-sdc, constrained, exceptions and clocks checks had not finished after 180
-minutes. Each miss stands in `signoff/pending` with its figure. The layout
-of the frozen RTL, with the reset bypass, an SRAM power grid and buffered
-scan inputs, is described in `runs/layout14.rst`.
+The block is **not signed off** while the timing audit is unjudged. The
+audit searches the paths from each of the 4,519 data inputs in each mode at
+SS, at 3 to 4 s a port, so it needs 4 to 5 hours, and `patience = 6` allows
+it 6. The whole run and the `--release` run of this layout were still in
+the audit when these figures were committed. The four rows stand in
+`signoff/pending` with the measured time. In their place, `make
+check-clock-tree` measures insertion and skew on the final SPEF, and the
+placed-design check and early sign-off in CI judge the constraints of both
+modes on the placed layout, but the clock-pin slew and the port registers'
+offsets from the mean arrival are not judged by the project.
 
 ## Targets and results
 
-The figures below come from commit 9bb6bbd and the runs named in the last
-column (records in runs/). Layout figures before routing use placement
-parasitics, and SRAM paths rest on a typical-only timing view, so they are
-estimates.
+Every figure below is of layout-18, which `make signoff` built from a clean
+checkout of commit dbcff4d (run record `runs/layout18.rst`). Sign-off
+figures come from that run and from the `--record` run on the same layout
+(commit a8ca19e, `runs/signoff.csv`). SRAM timing and power rest on the
+kit's typical-only SRAM view and the specification's 2.5 mW per SRAM, so
+those figures are estimates.
 
 | target | limit | result | run |
 |---|---|---|---|
-| sustained throughput, uniform load | 94% or more | 100% (lowest of the four outputs) | bench `test=workload` |
-| request to grant, uncontended | 4 cycles | 4 cycles | bench `test=workload` |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 runs pass, 100% and 100%, 28 of 30 and 19 of 20 | `signoff run --only design,bench,coverage,mutants` on the frozen RTL |
-| setup at SS, 5% OCV, 30 ps uncertainty | 0 ps or better | +48.1 ps placed, +40.6 ps after the trial tree, +10.4 ps at global route; met at every corner in sign-off | layout-13, first sign-off run |
-| hold at SS and FF | 0 ps or better | -12.3 ps worst (shift, FF), at one or two scan input endpoints per mode and corner | first sign-off run |
-| starting utilization | 46% | 45.8% at the floorplan | layout-13 |
-| aspect ratio | about 5:1 | 4.97:1, core 21,925 um2 | layout-13 |
-| SLVT share | 32% or less | 10.9% | layout-13 routed |
-| clock insertion at SS | 350 ps or less | 238.6 ps (placement estimate) | layout-13 routed |
-| clock skew at SS | 80 ps or less | 72.1 ps (placement estimate) | layout-13 routed |
-| scan chains | at most 600 flops | 32 chains, at most 334 flops | layout-13 |
-| padding and reserved tracks | zero exceptions | zero | layout-13 routed |
-| clock nets on M6 and M7 above the leaf level | zero exceptions | 83 exceptions on 13 nets | layout-13 routed |
-| global route overflow | none | 7,428 tracks | layout-13 |
-| router violations | none | 5,252, with 21 open nets | layout-13 |
-| static IR drop, 2.5 mW per SRAM | 3% per rail | 8.49% on VDD, 7.54% on VSS, worst in the SRAM columns | first sign-off run |
-| placed cells | about 50,000 (planned) | 44,606 synthesized (8,431 um2), 61,041 after the tree with hold repair | synthesis at 5fefc6e, layout-13 |
+| sustained throughput, uniform load | 94% or more | 100% at every output | sign-off bench, `test=workload` |
+| request to grant, uncontended | at most 4 cycles | 4 cycles | sign-off bench, `test=workload` |
+| bench, coverage, mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, coverage passes, 28 of 30 and 19 of 20 caught | sign-off bench, coverage, mutants |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 0 ps or better | +39.4 ps (func), +5,402.8 ps (shift) | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty | 0 ps or better | +5.7 ps worst (shift, FF), +9.8 ps in func at FF | sign-off slack |
+| port budgets and port registers | the specification's delays, within 30 ps of the mean arrival | not judged yet (timing audit unfinished) | sign-off sdc, constrained, exceptions, clocks |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | pass, 511 port buffers | sign-off electrical |
+| starting utilization | 46% | 45.8% at the floorplan, 49.4% routed | `make check-floorplan`, sign-off size |
+| outline | about 5:1, die at most 23,650 um2 | 4.97:1, die 334.314 x 70.740 um (23,649.4 um2) | `make check-floorplan`, sign-off goals |
+| SLVT share | 32% of cells or less | 3.82% (2,325 of 60,887) | `make check-vt-share` |
+| clock insertion | 350 ps or less | 326.7 ps at SS, 244.6 at TT, 199.3 at FF | `make check-clock-tree` on the final SPEF |
+| clock skew | 80 ps or less | 52.1 ps at SS, 41.8 at TT, 38.9 at FF | `make check-clock-tree` on the final SPEF |
+| static IR drop, 2.5 mW per SRAM | 3% per rail | 1.86% on VDD, 1.58% on VSS | sign-off ir |
+| scan chains | at most 600 flops | 32 chains, at most 334 flops, all shift | `make scanshift` |
+| clock nets above the last buffer level on M6 and M7 | 0 exceptions | 0 on 51 nets | `make check-rules` |
+| padding on cells with five or more signal pins | 0 exceptions | 0 on 26,224 cells | `make check-rules` |
+| one track in four empty on M6 and M7 | 0 exceptions | 0 | `make check-rules` |
+| routing | no overflow, no router violations | 79 tracks over the adjusted capacity with free tracks on every edge, 0 violations | flow log, sign-off routing |
+| DRC and LVS | no class of error beyond a stock block's | pass (32,260 markers of stock classes), LVS pass | sign-off drc, lvs |
+| placed cells | about 50,000 (estimate) | 60,887 placed, 44,376 logic cells, 8,856.7 um2 | sign-off size |
+| power at TT | none | 78.2 mW, 57.1 mW of it in the SRAMs (estimate) | sign-off power |
 
-`OUTSTANDING` is 4, the value nearest the planned cell count. The planned
-size is corrected in the plan, because the scheduling unit and the hold
-cells at the input ports are larger than planned. The design is neither
-padded nor cut.
+`OUTSTANDING` is 4, the value nearest the planned cell count. The placed
+count is above the estimate because the scheduling unit and the hold cells
+at the input ports are larger than planned (`doc/plan.rst`, Sizes and margins). The design
+is neither padded nor cut.
 
 ## Using the repository
 
@@ -77,18 +81,35 @@ The test command is `make ci`. `.ci/run` installs what it uses and calls it.
 |---|---|
 | `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutants, the documents, the four-state simulation on the RTL, synthesis and its equivalence proof, placement and the placed-design check, equivalence of the placed netlist, early sign-off on the placed DEF, the floorplan check and the checks' self-test |
 | `make sim` | every bench run on the RTL |
-| `make sim-fourstate`, `make sim-random-start` | every bench run in the team's simulator in four states, and the reset run from four random start states of the slice |
+| `make sim-fourstate`, `make sim-random-start` | every bench run in four states, and the reset run from four random start states |
 | `make model` | the two Murphi models, outside CI (needs the rumur package) |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
-| `make floorplan place cts route final` | the layout flow, stage by stage, each stage restarting only when the content of its inputs or settings changes (stamps in build/stamps) |
-| `make signoff` | the layout to GDS, the whole sign-off command, and the project's own checks |
-| `make checks`, `make fourstate`, `make scanshift` | the project's own layout, four-state and scan shift checks |
+| `make floorplan place cts route final` | the layout flow, stage by stage, with the hold ECO after the detailed route; a stage runs again only when the content of its inputs or settings changes |
+| `make signoff` | the layout to GDS, the project's checks, the views and the pin order, then the whole sign-off command |
+| `make checks`, `make fourstate`, `make scanshift` | the rule report and the floorplan, SLVT and clock tree checks, the four-state simulation of the netlist, and the scan shift through every chain |
+| `make views` | the hand-off views in build/views, then their check |
 | `make pin-order` | the pin order for both neighbours, from the final layout |
-| `make views` | the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC) in build/views |
 
-The specification of the ports and registers is in `doc/interface.rst`, the
-plan with its floorplan and clocking in `doc/plan.rst`, the review table in
-`doc/design_review.rst` and the integration notes in `doc/integration.rst`.
-`runs/runs.csv` is the table of runs. Which tool runs each step, and the
-tool-specific make include, synthesis script and log excerpts, are in
-`tools/README.rst`.
+The flow and the sign-off command each need about 8 cores. The timing audit
+of a whole sign-off run takes hours (`runs/layout18.rst`), so start it at
+the beginning of a session.
+
+## Tools
+
+The project needs `signoff`, the sign-off command, which runs its own open
+tools. The synthesis, layout, simulation and equivalence tools, their
+versions and the make include that names them are in `tools/README.rst`.
+The flow is OpenROAD-flow-scripts with the project's hooks, and pictures and
+the GDS merge use OpenROAD and KLayout. CI also needs Python 3 with docutils
+and `bc`, which `.ci/run` installs.
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/interface.rst` | the specification of the ports and registers |
+| `doc/plan.rst` | the plan, with the floorplan, clocking, budgets and verification |
+| `doc/design_review.rst` | the review tables of the plan and of the closure |
+| `doc/integration.rst` | the notes for chip integration |
+| `doc/pin_order.csv` | the pin order of layout-18, written by `make pin-order` |
+| `runs/runs.csv`, `runs/*.rst` | the table of runs and the record of each run that decided something |
