@@ -31,6 +31,7 @@ step function signoff run signoff/marsala_xbar.toml --only lock,design,bench,cov
 step documents python3 -m docutils --halt=warning doc/plan.rst /dev/null
 step interface python3 -m docutils --halt=warning doc/interface.rst /dev/null
 step review python3 -m docutils --halt=warning doc/design_review.rst /dev/null
+step integration python3 -m docutils --halt=warning doc/integration.rst /dev/null
 step fourstate make fourstate-rtl
 step synthesis make synth
 step equivalence make equiv
