@@ -124,3 +124,16 @@ seven minutes after it started, and the shift audit a little later. Their
 tables then grew by 0.7 to 5.7 s a port, 3.5 to 4 s on average over
 four-minute windows, on a machine that ran one more sign-off run beside
 them. At that rate the 4,519 inputs of each mode need 4 to 5 hours.
+
+An early run on the final DEF (``signoff run signoff/marsala_xbar.toml
+--early .../6_final.def``), which times with ideal clocks and no
+parasitics, passed the three audit checks that it judges in six minutes:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 357 s
+   PASS  constrained  19 of 19 items passed, 358 s
+   PASS  sdc          21 of 21 items passed, 362 s
+   figures: timed_endpoints=44955 exceptions=8 excepted_endpoints=4 max_delays_ns=1
+
+The clocks check needs the built tree and is not part of an early run.
