@@ -68,4 +68,5 @@ foreach bterm [$block getBTerms] {
   # Timing repair removed three of them in layout-15
   $buffer setDoNotTouch 1
 }
+global_connect
 utl::report "Port buffers: $inputs inputs and $outputs outputs that meet logic"
