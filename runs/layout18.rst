@@ -137,3 +137,17 @@ parasitics, passed the three audit checks that it judges in six minutes:
    figures: timed_endpoints=44955 exceptions=8 excepted_endpoints=4 max_delays_ns=1
 
 The clocks check needs the built tree and is not part of an early run.
+
+The landing run on the commit after these records failed the placed-design
+check, which found the supply pins of all 511 port buffers open in the
+placed DEF::
+
+   supply_pins FAIL 1022 of 107206 supply pins unconnected port_buffer_egr_credit_0/VDD, ...
+
+The buffers are created after the grid's global connection, and a later
+stage connected them, so the routed layout and its LVS were right. The
+port buffer script now connects them itself. The flow then ran again from
+placement and gave the same ``6_final.def`` and ``6_final.v`` as layout-18,
+byte for byte, and the check passed::
+
+   supply_pins PASS 0 of 107206 supply pins unconnected
