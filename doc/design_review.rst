@@ -21,8 +21,7 @@ review's findings (CL). The last column
 names what covers each row: bench runs by their ``test`` name, the two Murphi
 models, the project's checks by their make target, and layout runs by their
 name in the run records. Every bench run named passes on the RTL with
-``OUTSTANDING`` at 4. "Not run yet" marks a check that needs the routed
-layout, which is not built yet.
+``OUTSTANDING`` at 4. Layout-18 is the release layout.
 
 Findings
 --------
@@ -121,9 +120,9 @@ Findings
        SRAM, and measured on a trial tree before the outline is frozen.
      - ``make check-clock-tree-placed`` on the trial tree of layout-9, 239.2
        ps and 71.0 ps at SS, 258.1 ps and 77.9 ps with the functional SDC,
-       148.1 ps and 41.3 ps at FF, each SRAM on its own ``BUFx12f``. The
-       planned trunk is not built yet, and the check on extracted wires is
-       not run yet.
+       148.1 ps and 41.3 ps at FF, each SRAM on its own ``BUFx12f``. On
+       extracted wires of layout-18, ``make check-clock-tree`` read 326.7 ps
+       and 52.1 ps at SS with the flow's tree (CL-5).
    * - DR-9
      - A 50 ps input minimum counted from the ideal clock would need about
        120 ps of hold buffering on each of the 4,481 north input bits.
@@ -195,7 +194,7 @@ Lesser points
      - low
      - SLVT is used only where a path needs it, LVT everywhere else.
      - SLVT share at layout-9, 17.6% placed and 12.6% after the trial tree.
-       ``make check-vt-share`` on the routed layout is not run yet.
+       ``make check-vt-share`` on routed layout-18, 3.82%.
 
 Second review
 -------------
