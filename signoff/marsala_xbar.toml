@@ -1,9 +1,9 @@
 # Sign-off of the crossbar slice, flat, on ASAP7
 include = "signoff/marsala_xbar.limits.toml"
 design = "design.json"
-# The timing audit at SS needs about 250 minutes a mode (Cost of the timing
-# audit at SS on layout-13, in the run records)
-patience = 6
+# The timing audit at SS needs over 7 hours a mode, in two passes over the
+# ports (Layout-18, the release layout, in the run records)
+patience = 8
 
 [files]
 synth = "build/synth/marsala_xbar.v"
