@@ -119,11 +119,40 @@ the largest), which sign-off's drc check accepts.
 Timing audit
 ------------
 
-The audit of the functional mode reached its per-port searches at 21:02,
-seven minutes after it started, and the shift audit a little later. Their
-tables then grew by 0.7 to 5.7 s a port, 3.5 to 4 s on average over
-four-minute windows, on a machine that ran one more sign-off run beside
-them. At that rate the 4,519 inputs of each mode need 4 to 5 hours.
+The sdc, constrained, exceptions and clocks checks wait on the timing audit
+at SS, one OpenROAD run per mode with one thread. The audit writes a row to
+its table for each port before each search, in 4 kB blocks, so the rows
+give its progress. It goes through all 5,082 ports twice, in two passes
+whose rows begin with ``before-`` and ``after-``. The 560 outputs take
+milliseconds each, and each input takes seconds.
+
+=========================  ==========  ==========  ==========  ==========
+audit at SS                func        shift       func        shift
+                           (make)      (make)      (release)   (release)
+=========================  ==========  ==========  ==========  ==========
+started                    20:55       20:55       21:53       21:54
+first pass, ports done     5,077       4,895       4,630       4,182
+second pass, ports done    855         0           0           0
+at                         00:57       00:57       00:57       00:57
+=========================  ==========  ==========  ==========  ==========
+
+Over windows of 4 to 26 minutes the inputs took 2.2 to 4.3 s each, 3 s on
+average, with both sign-off runs and their four audits side by side on 15
+cores. The first pass of the functional mode took about 3 h 40 min,
+including 7 minutes of setup. With a second pass of the same length, a mode
+needs over 7 hours, beyond the 6 hours that ``patience = 6`` allows and
+beyond what a session can hold. The estimate of 250 minutes a mode in Cost
+of the timing audit at SS on layout-13 counted one pass only.
+
+Both runs were stopped when the session had to land, so neither printed a
+verdict, and the four rows stay in ``signoff/pending`` with these figures.
+``patience`` is now 8, which allows 8 hours. A whole run then needs a
+machine to itself for a night, outside a working session.
+
+What the project has in their place is narrower. ``make check-clock-tree``
+gives insertion and skew on the final SPEF, and the early run below judges
+sdc, constrained and exceptions with ideal clocks. Clock-pin slew and the
+port registers' offsets from the mean arrival are not judged by the project.
 
 An early run on the final DEF (``signoff run signoff/marsala_xbar.toml
 --early .../6_final.def``), which times with ideal clocks and no

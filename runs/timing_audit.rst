@@ -155,3 +155,11 @@ before. The full sweep of every port was not run either. The figures above
 are samples, with the whole-run rates taken from the second run's own
 table. The runs read ``6_final.def``, not the ``.odb``, which OpenROAD
 refused for its newer schema.
+
+Correction from layout-18
+-------------------------
+
+The whole runs on layout-18 showed that the audit goes through every port
+twice, in two passes of about the same length. The estimate above counted
+one pass, so a mode needs over 7 hours, not 250 minutes (Layout-18, the
+release layout).
