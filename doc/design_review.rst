@@ -334,11 +334,13 @@ floorplan change made for CL-1.
      - A search from one input costs 2.9 to 3.2 s at SS, about the same for
        every input, because the timer visits every timing check. No input
        gates or selects the clock, so nothing in the design or the SDC
-       causes it. ``patience`` is 6, and the four checks stay in
-       ``signoff/pending`` with the measured time until a whole run judges
-       them.
-     - Cost of the timing audit at SS on layout-13 (run records), and the
-       whole sign-off run of the release layout
+       causes it. The audit makes two passes over the ports, over 7 hours a
+       mode, so the whole runs of layout-18 could not end within a session.
+       ``patience`` is 8, and the four checks stay in ``signoff/pending``
+       with the measured time.
+     - Cost of the timing audit at SS on layout-13 and Layout-18, the
+       release layout (run records), with the early run on the final DEF
+       for sdc, constrained and exceptions
    * - CL-3
      - 347 ports met logic with no buffer, and buffering all 5,014 ports
        raised the overflow from 6,333 to 35,250 tracks.

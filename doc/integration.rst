@@ -20,7 +20,7 @@ State of the layout
 
 The released layout is layout-18, which ``make signoff`` built from a clean
 checkout of commit dbcff4d (Layout-18, the release layout, in the run
-records). Its timing audit had not ended when these notes were written, so the block is not signed off yet. The table gives its figures, each from that run
+records). It is not signed off, because the timing audit behind four checks did not end (Open). The table gives its figures, each from that run
 unless the last column says otherwise.
 
 .. list-table::
@@ -69,7 +69,7 @@ unless the last column says otherwise.
      - pass
      - ``make views``
    * - timing audit (sdc, constrained, exceptions, clocks)
-     - not judged, the audit needs 4 to 5 hours a mode
+     - not judged, the audit needs over 7 hours a mode; sdc, constrained and exceptions pass in an early run on the final DEF
      - sign-off
 
 Ports and modes
@@ -552,10 +552,11 @@ Open
 ----
 
 - The timing audit behind the sdc, constrained, exceptions and clocks checks
-  had not ended on layout-18 (Layout-18, the release layout, in the run
-  records). Until it does, the port budgets, the clock-pin slew and the port
-  registers' offsets from the mean arrival are not judged, and the block is
-  not signed off.
+  did not end on layout-18. It makes two passes over every port at SS, over
+  7 hours a mode, and both whole runs were stopped in it (Layout-18, the
+  release layout, in the run records). Until a run ends, the port budgets
+  with propagated clocks, the clock-pin slew and the port registers' offsets
+  from the mean arrival are not judged, and the block is not signed off.
 - The SRAM timing rests on a typical-only view, so the figures named in
   Hand-off views are estimates, and the chip's merge must supply the SRAM's
   layout.

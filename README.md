@@ -17,23 +17,25 @@ unit between the pairs of outputs 1 and 2.
 ## State
 
 Release 1.0 is layout-18, built by `make signoff` from a clean checkout of
-commit dbcff4d. Its layout is clean: 0 router violations, DRC and LVS
-passing, and zero exceptions to the manufacturability rules. Every check of
-the sign-off command passed on it, both modes at every corner included,
-except the four that wait on its timing audit (sdc, constrained, exceptions
-and clocks). The project's own checks, the hand-off views and the pin order
-passed as well.
+commit dbcff4d. The later commits up to this README change only records,
+documents, the pending list, the sign-off patience and the port buffer
+script, with which the flow gives the same final DEF and netlist byte for
+byte. The layout is clean: 0 router violations, DRC and LVS passing, and
+zero exceptions to the manufacturability rules. Every check of the sign-off
+command passed on it, both modes at every corner included, except the four
+that wait on its timing audit. The project's own checks, the hand-off views
+and the pin order passed as well.
 
-The block is **not signed off** while the timing audit is unjudged. The
-audit searches the paths from each of the 4,519 data inputs in each mode at
-SS, at 3 to 4 s a port, so it needs 4 to 5 hours, and `patience = 6` allows
-it 6. The whole run and the `--release` run of this layout were still in
-the audit when these figures were committed. The four rows stand in
-`signoff/pending` with the measured time. In their place, `make
-check-clock-tree` measures insertion and skew on the final SPEF, and the
-placed-design check and early sign-off in CI judge the constraints of both
-modes on the placed layout, but the clock-pin slew and the port registers'
-offsets from the mean arrival are not judged by the project.
+The block is **not signed off**. These items stay open:
+
+| item | best figure | cause |
+|---|---|---|
+| sign-off sdc, constrained, exceptions | pass in an early run on the final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at about 3 s an input, over 7 hours a mode; the whole run and the `--release` run of layout-18 were stopped in it when the session had to land |
+| sign-off clocks | insertion 326.7 ps and skew 52.1 ps at SS on the final SPEF (`make check-clock-tree`) | the same audit; clock-pin slew and the port registers' offsets from the mean arrival are not judged by the project |
+
+The four rows stand in `signoff/pending` with their reasons, and
+`patience` is now 8 (`runs/layout18.rst`). A whole run needs a machine to
+itself for a night.
 
 ## Targets and results
 
@@ -51,7 +53,7 @@ those figures are estimates.
 | bench, coverage, mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, coverage passes, 28 of 30 and 19 of 20 caught | sign-off bench, coverage, mutants |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 0 ps or better | +39.4 ps (func), +5,402.8 ps (shift) | sign-off slack |
 | hold at SS and FF, 8 ps uncertainty | 0 ps or better | +5.7 ps worst (shift, FF), +9.8 ps in func at FF | sign-off slack |
-| port budgets and port registers | the specification's delays, within 30 ps of the mean arrival | not judged yet (timing audit unfinished) | sign-off sdc, constrained, exceptions, clocks |
+| port budgets and port registers | the specification's delays, within 30 ps of the mean arrival | not judged: the audit did not end (see State); sdc, constrained and exceptions pass early on the final DEF | sign-off sdc, constrained, exceptions, clocks |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | pass, 511 port buffers | sign-off electrical |
 | starting utilization | 46% | 45.8% at the floorplan, 49.4% routed | `make check-floorplan`, sign-off size |
 | outline | about 5:1, die at most 23,650 um2 | 4.97:1, die 334.314 x 70.740 um (23,649.4 um2) | `make check-floorplan`, sign-off goals |
@@ -90,9 +92,10 @@ The test command is `make ci`. `.ci/run` installs what it uses and calls it.
 | `make views` | the hand-off views in build/views, then their check |
 | `make pin-order` | the pin order for both neighbours, from the final layout |
 
-The flow and the sign-off command each need about 8 cores. The timing audit
-of a whole sign-off run takes hours (`runs/layout18.rst`), so start it at
-the beginning of a session.
+The flow and the sign-off command each need about 8 cores. The flow takes
+about 4 minutes to GDS. The timing audit of a whole sign-off run takes over
+7 hours a mode (`runs/layout18.rst`), and `--only` without sdc,
+constrained, exceptions and clocks runs the rest in about 17 minutes.
 
 ## Tools
 
