@@ -68,9 +68,11 @@ pin order went to ``build/flow/pin_order.csv``, committed as
 Sign-off
 --------
 
-The whole sign-off run of ``make signoff`` started at the beginning of the
-session, with ``patience = 6``. Every check other than the four behind the
-timing audit passed within 17 minutes:
+The whole sign-off run of ``make signoff`` started right after the
+project's checks, with ``patience = 6``. Every check that does not wait on
+the timing audit or on the end of the run passed within 17 minutes. The
+four audit checks, and goals and record, which are judged at the end, had
+no verdict when the run was stopped (Timing audit, below).
 
 .. code-block:: text
 
@@ -131,23 +133,23 @@ audit at SS                func        shift       func        shift
                            (make)      (make)      (release)   (release)
 =========================  ==========  ==========  ==========  ==========
 started                    20:55       20:55       21:53       21:54
-first pass, ports done     5,077       4,895       4,630       4,182
-second pass, ports done    855         0           0           0
-at                         00:57       00:57       00:57       00:57
+first pass, ports done     5,077       5,078       4,936       4,465
+second pass, ports done    1,154       508         0           0
+stopped                    01:14       01:14       01:14       01:14
 =========================  ==========  ==========  ==========  ==========
 
 Over windows of 4 to 26 minutes the inputs took 2.2 to 4.3 s each, 3 s on
 average, with both sign-off runs and their four audits side by side on 15
-cores. The first pass of the functional mode took about 3 h 40 min,
-including 7 minutes of setup. With a second pass of the same length, a mode
-needs over 7 hours, beyond the 6 hours that ``patience = 6`` allows and
-beyond what a session can hold. The estimate of 250 minutes a mode in Cost
+cores. The first pass took about 3 h 40 min in the functional mode and
+4 h 10 min in shift, including 7 minutes of setup. The second pass of func
+had done its 560 outputs and about 600 inputs in 35 minutes. With a second pass of the same length, a mode
+needs over 7 hours, beyond the 6 hours that ``patience = 6`` allows. The
+estimate of 250 minutes a mode in Cost
 of the timing audit at SS on layout-13 counted one pass only.
 
-Both runs were stopped when the session had to land, so neither printed a
-verdict, and the four rows stay in ``signoff/pending`` with these figures.
+Both runs were stopped in the second pass, so neither printed a verdict, and the four rows stay in ``signoff/pending`` with these figures.
 ``patience`` is now 8, which allows 8 hours. A whole run then needs a
-machine to itself for a night, outside a working session.
+machine to itself overnight.
 
 What the project has in their place is narrower. ``make check-clock-tree``
 gives insertion and skew on the final SPEF, and the early run below judges

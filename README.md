@@ -21,21 +21,22 @@ commit dbcff4d. The later commits up to this README change only records,
 documents, the pending list, the sign-off patience and the port buffer
 script, with which the flow gives the same final DEF and netlist byte for
 byte. The layout is clean: 0 router violations, DRC and LVS passing, and
-zero exceptions to the manufacturability rules. Every check of the sign-off
-command passed on it, both modes at every corner included, except the four
-that wait on its timing audit. The project's own checks, the hand-off views
-and the pin order passed as well.
+zero exceptions to the manufacturability rules. In its whole sign-off run,
+every check that reached a verdict passed, timing in both modes at every
+corner included. The four checks behind the timing audit, and goals and
+record, which are judged at the end of a run, had none. The project's own
+checks, the hand-off views and the pin order passed as well.
 
 The block is **not signed off**. These items stay open:
 
 | item | best figure | cause |
 |---|---|---|
-| sign-off sdc, constrained, exceptions | pass in an early run on the final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at about 3 s an input, over 7 hours a mode; the whole run and the `--release` run of layout-18 were stopped in it when the session had to land |
+| sign-off sdc, constrained, exceptions | pass in an early run on the final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at about 3 s an input, over 7 hours a mode; the whole run and the `--release` run of layout-18 were stopped in it after four to five hours |
 | sign-off clocks | insertion 326.7 ps and skew 52.1 ps at SS on the final SPEF (`make check-clock-tree`) | the same audit; clock-pin slew and the port registers' offsets from the mean arrival are not judged by the project |
 
 The four rows stand in `signoff/pending` with their reasons, and
 `patience` is now 8 (`runs/layout18.rst`). A whole run needs a machine to
-itself for a night.
+itself overnight.
 
 ## Targets and results
 
@@ -56,7 +57,7 @@ those figures are estimates.
 | port budgets and port registers | the specification's delays, within 30 ps of the mean arrival | not judged: the audit did not end (see State); sdc, constrained and exceptions pass early on the final DEF | sign-off sdc, constrained, exceptions, clocks |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | pass, 511 port buffers | sign-off electrical |
 | starting utilization | 46% | 45.8% at the floorplan, 49.4% routed | `make check-floorplan`, sign-off size |
-| outline | about 5:1, die at most 23,650 um2 | 4.97:1, die 334.314 x 70.740 um (23,649.4 um2) | `make check-floorplan`, sign-off goals |
+| outline | about 5:1, die at most 23,650 um2 | 4.97:1, die 334.314 x 70.740 um (23,649.4 um2); the goals check had no verdict | `make check-floorplan`, sign-off size figures |
 | SLVT share | 32% of cells or less | 3.82% (2,325 of 60,887) | `make check-vt-share` |
 | clock insertion | 350 ps or less | 326.7 ps at SS, 244.6 at TT, 199.3 at FF | `make check-clock-tree` on the final SPEF |
 | clock skew | 80 ps or less | 52.1 ps at SS, 41.8 at TT, 38.9 at FF | `make check-clock-tree` on the final SPEF |
