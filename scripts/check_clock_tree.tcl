@@ -1,4 +1,4 @@
-# Clock insertion delay and skew at every corner
+# Clock insertion delay, skew, clock-pin slew and port register offsets at every corner
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -11,6 +11,9 @@ set platform [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
 set clock_port [setting CLOCK_PORT clk]
 set max_insertion_ps [setting CLOCK_MAX_INSERTION_PS 350]
 set max_skew_ps [setting CLOCK_MAX_SKEW_PS 80]
+set max_slew_ps [setting CLOCK_MAX_SLEW_PS 60]
+set slew_corner [setting CLOCK_SLEW_CORNER tt]
+set max_offset_ps [setting CLOCK_MAX_OFFSET_PS 30]
 set failed 0
 
 proc report_line {item status text} {
@@ -175,6 +178,70 @@ proc measure {corner} {
   puts [list CORNER $corner [llength $values] [llength $memory] [expr {[llength $all_pins] - [llength $sinks]}] \
     $unreached [lindex $low 0] [lindex $low 1] [lindex $high 0] [lindex $high 1] \
     [expr {$total / [llength $values]}] $sram_range $parasitics]
+
+  # Worst transition at any clock pin, SRAMs included
+  set slew_high -1.0
+  set slew_pin ""
+  foreach pin $sinks {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew eq "" || abs($slew) > 1e20} continue
+      set slew [ps $slew]
+      if {$slew > $slew_high} {
+        set slew_high $slew
+        set slew_pin [get_full_name $pin]
+      }
+    }
+  }
+  if {$slew_pin eq ""} { error "no slew at any clock pin" }
+  puts [list SLEW $corner $slew_high $slew_pin]
+
+  # Registers that capture from an input or launch to an output, against the mean of the register clock pins
+  set excluded [setting CLOCK_OFFSET_EXCLUDE "$clock_port scan_clk test_mode scan_en rst_n"]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact $excluded [get_full_name $port]] < 0} {
+      lappend inputs $port
+    }
+  }
+  set outputs [all_outputs]
+  set port_cells {}
+  set ends {}
+  if {[llength $inputs] > 0} {
+    set ends [get_fanout -from $inputs -endpoints_only -flat]
+  }
+  if {[llength $outputs] > 0} {
+    set ends [concat $ends [get_fanin -to $outputs -startpoints_only -flat]]
+  }
+  foreach end $ends {
+    # Ports among the ends have no cell
+    set name [get_full_name $end]
+    set slash [string last / $name]
+    if {$slash > 0} {
+      dict set port_cells [string range $name 0 [expr {$slash - 1}]] 1
+    }
+  }
+  set register_total 0.0
+  set register_count 0
+  foreach value $values {
+    if {![dict exists $memory_pins [lindex $value 1]]} {
+      set register_total [expr {$register_total + [lindex $value 0]}]
+      incr register_count
+    }
+  }
+  if {$register_count == 0} { error "no register clock pin" }
+  set register_mean [expr {$register_total / $register_count}]
+  set offsets {}
+  foreach value $values {
+    set name [lindex $value 1]
+    set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {[dict exists $port_cells $cell] && ![dict exists $memory_pins $name]} {
+      lappend offsets [list [expr {[lindex $value 0] - $register_mean}] $name]
+    }
+  }
+  if {[llength $offsets] == 0} { error "no register on a port path" }
+  set offsets [lsort -real -index 0 $offsets]
+  puts [list OFFSET $corner [llength $offsets] $register_mean {*}[lindex $offsets 0] {*}[lindex $offsets end]]
 }
 
 # Driver: each corner in turn, then the verdict
@@ -188,12 +255,13 @@ if {$corner ne ""} {
 }
 
 proc drive {} {
-  global clock_port max_insertion_ps max_skew_ps
+  global clock_port max_insertion_ps max_skew_ps max_slew_ps slew_corner max_offset_ps
   set corners [setting CLOCK_CORNERS "ss ff tt"]
   set script [file normalize [info script]]
   set work [setting CLOCK_TABLE_DIR [file join [setting TMPDIR /tmp] clock_tree_[pid]]]
   file mkdir $work
-  puts "clock_tree INFO clock $clock_port, limits: insertion $max_insertion_ps ps, skew $max_skew_ps ps, no derating"
+  puts "clock_tree INFO clock $clock_port, limits: insertion $max_insertion_ps ps, skew $max_skew_ps ps,\
+    clock-pin slew $max_slew_ps ps at $slew_corner, port registers within $max_offset_ps ps of the mean, no derating"
 
   # The corners run side by side, each with its log and latency table in the work folder
   set runs {}
@@ -213,12 +281,18 @@ proc drive {} {
       close $file
     }
     set result ""
+    set slew ""
+    set offset ""
     foreach line [split $output "\n"] {
       if {[string match "CORNER *" $line]} {
         set result $line
+      } elseif {[string match "SLEW *" $line]} {
+        set slew $line
+      } elseif {[string match "OFFSET *" $line]} {
+        set offset $line
       }
     }
-    if {$status != 0 || $result eq ""} {
+    if {$status != 0 || $result eq "" || $slew eq "" || $offset eq ""} {
       set errors [lsearch -all -inline -nocase [split $output "\n"] "*error*"]
       set reason [join [lsort -unique [list [lindex $errors 0] [lindex $errors end]]] "; "]
       if {$reason eq ""} {
@@ -242,6 +316,23 @@ proc drive {} {
     set skew [expr {$high - $low}]
     set status [expr {$skew <= $max_skew_ps ? "PASS" : "FAIL"}]
     report_line skew $status [format "%s: %.1f ps (at most %s)" $corner $skew $max_skew_ps]
+
+    lassign [lrange $slew 2 end] slew_high slew_pin
+    if {$corner eq $slew_corner} {
+      set status [expr {$slew_high <= $max_slew_ps ? "PASS" : "FAIL"}]
+      report_line clock_slew $status [format "%s: %.1f ps at %s (at most %s)" $corner $slew_high $slew_pin $max_slew_ps]
+    } else {
+      report_line clock_slew INFO [format "%s: %.1f ps at %s" $corner $slew_high $slew_pin]
+    }
+
+    lassign [lrange $offset 2 end] count register_mean early early_pin late late_pin
+    set worst [expr {max(-$early, $late)}]
+    set status [expr {$worst <= $max_offset_ps ? "PASS" : "FAIL"}]
+    report_line port_offset $status [format "%s: %d port registers, %+.1f ps at %s to %+.1f ps at %s from the register mean of %.1f ps (within %s)" \
+      $corner $count $early $early_pin $late $late_pin $register_mean $max_offset_ps]
+  }
+  if {[lsearch -exact $corners $slew_corner] < 0} {
+    report_line clock_slew FAIL "corner $slew_corner, at which the slew is judged, was not measured"
   }
 }
 

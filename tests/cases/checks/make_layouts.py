@@ -23,6 +23,7 @@ WIDTH = {
     "SDFHx4_ASAP7_75t_L": 1674, "SDFHx4_ASAP7_75t_SL": 1674, "DFFHQNx1_ASAP7_75t_L": 1080,
     "AO22x2_ASAP7_75t_L": 540, "BUFx24_ASAP7_75t_L": 1620, "BUFx12_ASAP7_75t_L": 864,
     "BUFx8_ASAP7_75t_L": 702, "BUFx4_ASAP7_75t_L": 432, "BUFx2_ASAP7_75t_L": 270,
+    "HB1xp67_ASAP7_75t_L": 216,
 }
 PIN_OFFSET = {"A": (27, 135), "A1": (27, 135), "B1": (27, 135), "Y": (800, 234), "QN": (1500, 234),
               "SI": (700, 135)}
@@ -331,11 +332,13 @@ def crossbar(fault=None):
 
 
 def clock_tree(fault=None):
-    """A small placed tree: root, four taps and 64 flops, one SRAM"""
+    """A small placed tree: root, four taps and 64 flops, one SRAM, and a register at each of two data ports"""
     layout = Layout("clock_tree", 1100, 120)
     core = layout.core
     layout.add_macro("memory", core[0] + 44 * 1000, core[1], "N")
     layout.add_pin("clk", "INPUT", "west", core[1] + 60 * ROW, use="CLOCK")
+    layout.add_pin("data_in", "INPUT", "north", core[0] + 3000)
+    layout.add_pin("data_out", "OUTPUT", "north", core[0] + 14000)
     source = "clk"
     delay = 16 if fault == "clock_insertion" else 0
     for stage in range(delay):
@@ -360,16 +363,43 @@ def clock_tree(fault=None):
                 layout.connect(f"skew_net_{stage}", driver, "Y", "CLOCK")
                 layout.connect(f"skew_net_{stage}", name, "A", "CLOCK")
                 driver = name
+        if fault == "clock_slew" and tap == 2:
+            # A weak leaf driver with a long detour to its flops
+            layout.add_cell("weak_leaf", "HB1xp67_ASAP7_75t_L", at=(core[0] + 1080, core[1] + 80 * ROW))
+            layout.connect(leaf, driver, "Y", "CLOCK")
+            leaf = "weak_leaf_net"
+            layout.connect(f"clock_leaf_{tap}", "weak_leaf", "A", "CLOCK")
+            driver = "weak_leaf"
         layout.connect(leaf, driver, "Y", "CLOCK")
         for index in range(16):
             name = f"tap_{tap}_flop_{index}"
             layout.add_cell(name, "DFFHQNx1_ASAP7_75t_L",
                             at=(x - 2000 + (index % 4) * 1242, core[1] + (30 + 2 * (index // 4)) * ROW))
-            layout.connect(leaf, name, "CLK", "CLOCK")
-            layout.connect(f"data_{tap}_{index}", name, "D")
-            layout.connect(f"data_{tap}_{index}", name, "QN")
-    layout.connect("clock_leaf_3", "memory", "rclk", "CLOCK")
-    layout.connect("clock_leaf_3", "memory", "wclk", "CLOCK")
+            clock = leaf
+            if fault == "port_offset" and tap == 0 and index == 0:
+                # The input's register hangs below four extra buffers
+                for stage in range(4):
+                    late = f"late_{stage}"
+                    layout.add_cell(late, "BUFx2_ASAP7_75t_L", at=(x - 2000 + stage * 540, core[1] + 28 * ROW))
+                    layout.connect(clock, late, "A", "CLOCK")
+                    clock = f"late_net_{stage}"
+                    layout.connect(clock, late, "Y", "CLOCK")
+            layout.connect(clock, name, "CLK", "CLOCK")
+            if tap == 0 and index == 0:
+                layout.connect("data_in", name, "D")
+                layout.connect(f"data_{tap}_{index}", name, "QN")
+            elif tap == 1 and index == 0:
+                layout.connect("data_out", name, "D")
+                layout.connect("data_out", name, "QN")
+            else:
+                layout.connect(f"data_{tap}_{index}", name, "D")
+                layout.connect(f"data_{tap}_{index}", name, "QN")
+    # The SRAM has a driver of its own, as in the block
+    layout.add_cell("memory_clock", "BUFx12_ASAP7_75t_L", at=(core[0] + 42000, core[1] + 40 * ROW))
+    layout.connect("clock_trunk", "memory_clock", "A", "CLOCK")
+    layout.connect("memory_clock_net", "memory_clock", "Y", "CLOCK")
+    layout.connect("memory_clock_net", "memory", "rclk", "CLOCK")
+    layout.connect("memory_clock_net", "memory", "wclk", "CLOCK")
     return layout
 
 
@@ -405,7 +435,7 @@ def main():
         layout, _ = crossbar(fault)
         layout.write(os.path.join(folder, f"{fault}.def"))
     clock_tree().write(os.path.join(folder, "clock_good.def"))
-    for fault in ("clock_skew", "clock_insertion"):
+    for fault in ("clock_skew", "clock_insertion", "clock_slew", "port_offset"):
         clock_tree(fault).write(os.path.join(folder, f"{fault}.def"))
 
     write_config(os.path.join(folder, "good.mk"))
