@@ -340,7 +340,8 @@ floorplan change made for CL-1.
        with the measured time.
      - Cost of the timing audit at SS on layout-13 and Layout-18, the
        release layout (run records), with the early run on the final DEF
-       for sdc, constrained and exceptions
+       for sdc, constrained and exceptions, and ``make check-clock-tree``
+       for the clock-pin slew and the port registers' offsets
    * - CL-3
      - 347 ports met logic with no buffer, and buffering all 5,014 ports
        raised the overflow from 6,333 to 35,250 tracks.
@@ -358,9 +359,11 @@ floorplan change made for CL-1.
        ``HB4`` 11,033 with a miss of 47.7 ps), so ``HOLD_CELLS`` stays
        ``HB*xp67*``. The miss comes from the reference register and the
        derates on the whole latency, not from a late port register, which
-       sits 0.8 ps from the mean on the flow's tree.
+       sits 0.8 ps from the mean on the flow's tree. On the release layout
+       the 4,982 port registers lie -9.1 to +19.5 ps from the mean at SS.
      - Planned clock tree on layout-14 (run records), trials and port
-       register offsets at SS and FF
+       register offsets at SS and FF, and ``make check-clock-tree`` on the
+       release layout
    * - CL-5
      - The clock tree is the flow's stock builder, not the planned trunk,
        with 72.1 ps of skew and 83 clock-layer exceptions.

@@ -50,8 +50,9 @@ unless the last column says otherwise.
    * - hold at SS and FF
      - +5.7 ps worst (``shift`` at FF), +9.8 ps in ``func`` at FF
      - sign-off slack
-   * - clock insertion and skew
-     - within 350 ps and 80 ps at every corner (Clocks)
+   * - clock insertion, skew, clock-pin slew, port registers
+     - within 350 ps, 80 ps, 60 ps and 30 ps of the mean at every corner
+       (Clocks)
      - ``make check-clock-tree``
    * - static drop
      - 1.86% on ``VDD``, 1.58% on ``VSS`` (Power)
@@ -224,16 +225,21 @@ Clocks
 The tree is built by the flow from the ``clk`` pin through the clock mux.
 Clock nets above the last buffer level run on M6 and M7 only, and each SRAM
 has a clock driver of its own beside its pins. On layout-18 the tree met its
-limits at every corner, on the flow's extraction of the final layout:
+limits at every corner, on the flow's extraction of the final layout
+(``make check-clock-tree``, without derating):
 
-======  ===========  ========
-corner  insertion    skew
-======  ===========  ========
-SS      326.7 ps     52.1 ps
-TT      244.6 ps     41.8 ps
-FF      199.3 ps     38.9 ps
-limit   350 ps       80 ps
-======  ===========  ========
+======  ===========  ========  ==============  =================
+corner  insertion    skew      clock-pin slew  port registers
+======  ===========  ========  ==============  =================
+SS      326.7 ps     52.1 ps   48.7 ps         -9.1 to +19.5 ps
+TT      244.6 ps     41.8 ps   35.1 ps         -7.6 to +18.6 ps
+FF      199.3 ps     38.9 ps   27.8 ps         -8.9 to +18.7 ps
+limit   350 ps       80 ps     60 ps at TT     30 ps either way
+======  ===========  ========  ==============  =================
+
+The last column gives the clock arrival of the 4,982 registers that capture
+from an input or launch to an output, against the mean of all 10,683
+register clock pins. The worst slew is at an SRAM's write clock pin.
 
 Every port budget counts from the mean clock arrival at the block's port
 registers, not from the ``clk`` pin. That arrival lies about one insertion
@@ -554,9 +560,11 @@ Open
 - The timing audit behind the sdc, constrained, exceptions and clocks checks
   did not end on layout-18. It makes two passes over every port at SS, over
   7 hours a mode, and both whole runs were stopped in it (Layout-18, the
-  release layout, in the run records). Until a run ends, the port budgets
-  with propagated clocks, the clock-pin slew and the port registers' offsets
-  from the mean arrival are not judged, and the block is not signed off.
+  release layout, in the run records). Until a run ends, sign-off has not
+  judged the port budgets with propagated clocks, the clock-pin slew or the
+  port registers' offsets from the mean arrival, and the block is not signed
+  off. The project's clock tree check stands in for the slew and the offsets
+  (Clocks).
 - The SRAM timing rests on a typical-only view, so the figures named in
   Hand-off views are estimates, and the chip's merge must supply the SRAM's
   layout.

@@ -152,9 +152,28 @@ Both runs were stopped in the second pass, so neither printed a verdict, and the
 machine to itself overnight.
 
 What the project has in their place is narrower. ``make check-clock-tree``
-gives insertion and skew on the final SPEF, and the early run below judges
-sdc, constrained and exceptions with ideal clocks. Clock-pin slew and the
-port registers' offsets from the mean arrival are not judged by the project.
+judges insertion, skew, the clock-pin slew at TT and the port registers'
+offsets from the mean arrival on the final SPEF, and the early run below
+judges sdc, constrained and exceptions with ideal clocks. The port budgets
+with propagated clocks are judged by nothing but the audit.
+
+The clock tree check gained the slew and the offsets after the release
+runs. On the same ``6_final.def`` and ``6_final.spef``, rebuilt at commit
+fba382a byte for byte, it gave::
+
+   clock_slew PASS tt: 35.1 ps at g_output[2].u_output.u_sram_high.u_macro/wclk (at most 60)
+   port_offset PASS ss: 4982 port registers, -9.1 ps at g_slice[41].u_slice.stray_beat$_SDFF_PP0_/CLK
+      to +19.5 ps at g_output[3].u_output.near_partial_q[32]$_DFF_P_/CLK from the register mean of 299.6 ps (within 30)
+   port_offset PASS tt: 4982 port registers, -7.6 ps ... to +18.6 ps ... from the register mean of 221.0 ps (within 30)
+   port_offset PASS ff: 4982 port registers, -8.9 ps ... to +18.7 ps ... from the register mean of 177.1 ps (within 30)
+
+A port register is one that captures from a data input or launches to an
+output, found by a fan-out and fan-in search from the ports. The clock,
+scan clock, test mode, scan enable and reset pins are left out. The mean is
+over all register clock pins without the SRAMs'. Sign-off's clocks check
+allows ASAP7 port registers 5% of the period or 30 ps, and the project's
+check takes the tighter 30 ps. Its slew limit, 60 ps at TT, is that check's
+too.
 
 An early run on the final DEF (``signoff run signoff/marsala_xbar.toml
 --early .../6_final.def``), which times with ideal clocks and no

@@ -32,7 +32,7 @@ The block is **not signed off**. These items stay open:
 | item | best figure | cause |
 |---|---|---|
 | sign-off sdc, constrained, exceptions | pass in an early run on the final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at about 3 s an input, over 7 hours a mode; the whole run and the `--release` run of layout-18 were stopped in it after four to five hours |
-| sign-off clocks | insertion 326.7 ps and skew 52.1 ps at SS on the final SPEF (`make check-clock-tree`) | the same audit; clock-pin slew and the port registers' offsets from the mean arrival are not judged by the project |
+| sign-off clocks | on the final SPEF, insertion 326.7 ps and skew 52.1 ps at SS, clock-pin slew 35.1 ps at TT, port registers -9.1 to +19.5 ps from the mean at SS (`make check-clock-tree`) | the same audit |
 
 The four rows stand in `signoff/pending` with their reasons, and
 `patience` is now 8 (`runs/layout18.rst`). A whole run needs a machine to
@@ -54,7 +54,9 @@ those figures are estimates.
 | bench, coverage, mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, coverage passes, 28 of 30 and 19 of 20 caught | sign-off bench, coverage, mutants |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 0 ps or better | +39.4 ps (func), +5,402.8 ps (shift) | sign-off slack |
 | hold at SS and FF, 8 ps uncertainty | 0 ps or better | +5.7 ps worst (shift, FF), +9.8 ps in func at FF | sign-off slack |
-| port budgets and port registers | the specification's delays, within 30 ps of the mean arrival | not judged: the audit did not end (see State); sdc, constrained and exceptions pass early on the final DEF | sign-off sdc, constrained, exceptions, clocks |
+| port budgets | the specification's delays | not judged with propagated clocks: the audit did not end (see State); sdc, constrained and exceptions pass early on the final DEF | sign-off sdc, constrained, exceptions |
+| port registers | within 30 ps of the mean arrival at every corner | -9.1 to +19.5 ps at SS, -7.6 to +18.6 at TT, -8.9 to +18.7 at FF; sign-off's clocks check had no verdict | `make check-clock-tree` on the final SPEF |
+| clock-pin slew | 60 ps at TT | 35.1 ps at TT, 48.7 at SS | `make check-clock-tree` on the final SPEF |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | pass, 511 port buffers | sign-off electrical |
 | starting utilization | 46% | 45.8% at the floorplan, 49.4% routed | `make check-floorplan`, sign-off size |
 | outline | about 5:1, die at most 23,650 um2 | 4.97:1, die 334.314 x 70.740 um (23,649.4 um2); the goals check had no verdict | `make check-floorplan`, sign-off size figures |
