@@ -118,6 +118,20 @@ The DRC markers are those of the kit's cells and vias that any ASAP7 block
 shows (``V5.M6.AUX.2`` 12,666, ``V4.M5.AUX.2`` 6,146 and ``M1.S.2`` 2,903
 the largest), which sign-off's drc check accepts.
 
+Goals and record had no verdict in either whole run. On the layout that
+``make signoff`` rebuilt at commit fba382a, the same as layout-18 byte for
+byte in ``6_final.def``, ``6_final.v`` and ``6_final.spef``, a run of
+``--only design,size,placement,bench,routing,slack,power,goals,record``
+judged them:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       11 of 11 items passed, 0 s
+   figures: bench_sustained_pct=100 synth_cells=44613 die_area_um2=23649 core_area_um2=21918
+      cell_area_um2=8856.7 wire_length_um=8.246e+05 power_mw=78.247 period_ns=1
+      setup_slack_ns=0.039397 hold_slack_ns=0.005674
+
 Timing audit
 ------------
 

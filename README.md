@@ -23,8 +23,9 @@ script, with which the flow gives the same final DEF and netlist byte for
 byte. The layout is clean: 0 router violations, DRC and LVS passing, and
 zero exceptions to the manufacturability rules. In its whole sign-off run,
 every check that reached a verdict passed, timing in both modes at every
-corner included. The four checks behind the timing audit, and goals and
-record, which are judged at the end of a run, had none. The project's own
+corner included. The four checks behind the timing audit had none. Goals and
+record, which a whole run judges at its end, passed in a shorter run on the
+same layout at commit fba382a (`runs/layout18.rst`). The project's own
 checks, the hand-off views and the pin order passed as well.
 
 The block is **not signed off**. These items stay open:
@@ -59,7 +60,7 @@ those figures are estimates.
 | clock-pin slew | 60 ps at TT | 35.1 ps at TT, 48.7 at SS | `make check-clock-tree` on the final SPEF |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | pass, 511 port buffers | sign-off electrical |
 | starting utilization | 46% | 45.8% at the floorplan, 49.4% routed | `make check-floorplan`, sign-off size |
-| outline | about 5:1, die at most 23,650 um2 | 4.97:1, die 334.314 x 70.740 um (23,649.4 um2); the goals check had no verdict | `make check-floorplan`, sign-off size figures |
+| outline | about 5:1, die at most 23,650 um2 | 4.97:1, die 334.314 x 70.740 um (23,649.4 um2), goals pass | `make check-floorplan`, sign-off size figures |
 | SLVT share | 32% of cells or less | 3.82% (2,325 of 60,887) | `make check-vt-share` |
 | clock insertion | 350 ps or less | 326.7 ps at SS, 244.6 at TT, 199.3 at FF | `make check-clock-tree` on the final SPEF |
 | clock skew | 80 ps or less | 52.1 ps at SS, 41.8 at TT, 38.9 at FF | `make check-clock-tree` on the final SPEF |
