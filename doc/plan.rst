@@ -1379,8 +1379,10 @@ on a bad input.
    * - SLVT share
      - at most 32% of cells are SLVT, which is used only where a path needs
        it
-   * - insertion and skew
-     - at most 350 ps and 80 ps at every corner
+   * - clock tree
+     - insertion at most 350 ps and skew at most 80 ps at every corner,
+       clock-pin slew at most 60 ps at TT, and port registers within 30 ps
+       of the mean register arrival at every corner, on the final SPEF
    * - chain lengths
      - 32 chains of at most 600 flip-flops, the reset synchronizer off them
    * - floorplan check
