@@ -336,6 +336,8 @@ floorplan change made for CL-1.
        gates or selects the clock, so nothing in the design or the SDC
        causes it. The audit makes two passes over the ports, over 7 hours a
        mode, so the whole runs of layout-18 could not end within a session.
+       Alone on the machine, the first passes took 3 h 28 min in func and
+       3 h 53 min in shift.
        ``patience`` is 8, and the four checks stay in ``signoff/pending``
        with the measured time.
      - Cost of the timing audit at SS on layout-13 and Layout-18, the

@@ -558,8 +558,8 @@ Open
 ----
 
 - The timing audit behind the sdc, constrained, exceptions and clocks checks
-  did not end on layout-18. It makes two passes over every port at SS, over
-  7 hours a mode, and both whole runs were stopped in it (Layout-18, the
+  did not end on layout-18. It makes two passes over every port at SS, 7 to
+  8 hours a mode, and three whole runs were stopped in it (Layout-18, the
   release layout, in the run records). Until a run ends, sign-off has not
   judged the port budgets with propagated clocks, the clock-pin slew or the
   port registers' offsets from the mean arrival, and the block is not signed

@@ -161,9 +161,32 @@ needs over 7 hours, beyond the 6 hours that ``patience = 6`` allows. The
 estimate of 250 minutes a mode in Cost
 of the timing audit at SS on layout-13 counted one pass only.
 
-Both runs were stopped in the second pass, so neither printed a verdict, and the four rows stay in ``signoff/pending`` with these figures.
-``patience`` is now 8, which allows 8 hours. A whole run then needs a
-machine to itself overnight.
+Both runs were stopped in the second pass, so neither printed a verdict.
+``patience`` is now 8, which allows 8 hours.
+
+A third whole run, from ``make signoff`` in a clean checkout of commit
+fba382a, had the machine to itself. Its flow rebuilt ``6_final.def``,
+``6_final.v`` and ``6_final.spef`` the same as layout-18 byte for byte. The
+checks outside the audit passed again, as in the first table. The only
+other runs beside it were the project's clock tree check, its self-test
+and the short run for goals and record above, for about 15 minutes in all.
+
+=========================  ==========  ==========
+audit at SS, third run     func        shift
+=========================  ==========  ==========
+set up                     02:03       02:03
+first pass ended           05:31       05:56
+first pass, duration       3 h 28 min  3 h 53 min
+second pass, ports done         1,453         861
+stopped                         06:17       06:17
+=========================  ==========  ==========
+
+Over windows of 30 minutes its inputs took 2.3 to 3.3 s each in func and
+2.6 to 3.5 s in shift, 2.7 s and 3.0 s on average. A mode therefore needs
+about 7 and 7.8 hours, and the whole run, with the flow and the project's
+checks ahead of it, about 8 hours. That is more than the 6 hours in which
+a session has to land its work, so this run was stopped too, and the four
+rows stay in ``signoff/pending`` with these figures.
 
 What the project has in their place is narrower. ``make check-clock-tree``
 judges insertion, skew, the clock-pin slew at TT and the port registers'

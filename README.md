@@ -32,12 +32,12 @@ The block is **not signed off**. These items stay open:
 
 | item | best figure | cause |
 |---|---|---|
-| sign-off sdc, constrained, exceptions | pass in an early run on the final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at about 3 s an input, over 7 hours a mode; the whole run and the `--release` run of layout-18 were stopped in it after four to five hours |
+| sign-off sdc, constrained, exceptions | pass in an early run on the final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input; alone on the machine its first pass took 3 h 28 min in func and 3 h 53 min in shift, so a mode needs 7 to 8 hours; three whole runs and the `--release` run were stopped in it |
 | sign-off clocks | on the final SPEF, insertion 326.7 ps and skew 52.1 ps at SS, clock-pin slew 35.1 ps at TT, port registers -9.1 to +19.5 ps from the mean at SS (`make check-clock-tree`) | the same audit |
 
 The four rows stand in `signoff/pending` with their reasons, and
 `patience` is now 8 (`runs/layout18.rst`). A whole run needs a machine to
-itself overnight.
+itself for about 8 hours, longer than a working session.
 
 ## Targets and results
 
