@@ -163,3 +163,58 @@ The whole runs on layout-18 showed that the audit goes through every port
 twice, in two passes of about the same length. The estimate above counted
 one pass, so a mode needs over 7 hours, not 250 minutes (Layout-18, the
 release layout).
+
+Where the time goes, on layout-18
+---------------------------------
+
+The profile above showed where a search spends its time but not why there
+is so much to visit. ``scripts/port_search_time.tcl`` now prints the
+timer's record counts after the full search, and ``CRPR=0`` turns off clock
+reconvergence pessimism removal for a comparison run. Sign-off keeps the
+removal on. The four runs read the final DEF and the SS extraction that the
+fourth whole sign-off run of layout-18 exported (commit 6ae24cf), with one
+thread each, side by side with that run's two audits::
+
+   LAYOUT=... MODE=func CRPR=1 PORTS="..." openroad -no_splash -no_init -threads 1 -exit scripts/port_search_time.tcl
+
+The functional run with the removal on gave the same worst setup slack as
+sign-off (+39.40 ps) and the same slack to ``egr_data[100]`` and
+``gnt_valid[3]``. The 12 inputs were drawn from every input group.
+
+===============================  ============  ============
+``func`` at SS                   removal on    removal off
+===============================  ============  ============
+endpoints                        22,495        22,495
+clock records                    21,388        6
+tags                             60,850        18,086
+path records                     21,676,364    962,174
+full search                      71 s          8 s
+worst setup slack                +39.40 ps     +2.04 ps
+search from an input, max        2.63-4.81 s   0.08-0.11 s
+search from an input, min        0.18-0.30 s   0.08-0.10 s
+search to an output, max         0.007 s       0.002 s
+===============================  ============  ============
+
+With the removal on, the timer keeps one clock record for each register
+clock pin in each of the two analyses (2 x 10,691, plus the six of the
+clock itself), so that it can find the common point of the launch and
+capture clocks later. A path record then exists for every register in a
+pin's fan-in, which in this crossbar gives 22 times as many records as
+without the removal. Every search from a port
+walks the path records at all endpoints, which is the visit of path ends in
+the profile, so it takes 40 times as long as without the removal.
+
+The shift runs took 2.7 to 4.3 s for an input with the removal on and 0.08
+to 0.13 s without, with 25.0 million path records. They read the kit's
+Liberty, whose clock gates have their rising clock arc conditional on
+``SE``. Under shift's case analysis that leaves the registers behind the
+four output clock gates without a clock in this script. Sign-off reads a
+copy of the Liberty without those conditions and times them (its shift
+table gives ``egr_data[100]`` +5.81 ns of setup), so it holds more records
+in shift than this sample did, which fits its slower shift audit.
+
+The cost therefore follows from the design's size and fan-in and from a
+removal that sign-off needs, since without it setup at SS falls from
++39.4 to +2.0 ps. The SDC is a hand-off view and holds no timer settings,
+so nothing in the design or its constraints can be changed to shorten the
+audit.

@@ -40,6 +40,10 @@ read_def [file join $layout 6_final.def]
 read_spef [file join $layout $corner.spef]
 puts "load [seconds_since $start] s"
 
+# CRPR=0 turns off clock reconvergence pessimism removal, for comparison
+# only. Sign-off times with it on.
+set sta_crpr_enabled [setting CRPR 1]
+
 # Constraints as sign-off reads them, from the project's root
 set ::clock_tree_built 1
 set start [clock milliseconds]
@@ -53,6 +57,11 @@ if {[info exists outside] && [set at [lsearch $outside -reference_pin]] >= 0} {
 set start [clock milliseconds]
 report_worst_slack -max
 puts "full search [seconds_since $start] s"
+
+# Timer records
+foreach count {endpoint_count clk_info_count tag_count tag_group_count path_count} {
+  puts "$count [sta::$count]"
+}
 
 # One search per port and direction. An output is searched to, others from.
 puts [format "%-20s %-6s %10s %10s" port dir max_s min_s]
