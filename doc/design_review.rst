@@ -332,15 +332,21 @@ floorplan change made for CL-1.
        checks did not end within 180 minutes in either mode.
      - high
      - A search from one input costs 2.9 to 3.2 s at SS, about the same for
-       every input, because the timer visits every timing check. No input
-       gates or selects the clock, so nothing in the design or the SDC
-       causes it. The audit makes two passes over the ports, over 7 hours a
-       mode, so the whole runs of layout-18 could not end within a session.
+       every input, because the timer walks the path records at every
+       endpoint. Its clock reconvergence pessimism removal keeps a clock
+       record for each register, which makes 21.7 million path records,
+       and a search takes 0.08 s with the removal off. No input gates or
+       selects the clock, and sign-off needs the removal, so nothing in the
+       design or the SDC can be changed to shorten it. The audit makes two
+       passes over the ports, over 7 hours a mode, and every whole run of
+       layout-18 was stopped before the audit ended, since runs on the
+       build machine end within 8 hours.
        Alone on the machine, the first passes took 3 h 28 min in func and
        3 h 53 min in shift.
        ``patience`` is 8, and the four checks stay in ``signoff/pending``
        with the measured time.
-     - Cost of the timing audit at SS on layout-13 and Layout-18, the
+     - Cost of the timing audit at SS on layout-13 (its sections Time per
+       port and Where the time goes, on layout-18) and Layout-18, the
        release layout (run records), with the early run on the final DEF
        for sdc, constrained and exceptions, and ``make check-clock-tree``
        for the clock-pin slew and the port registers' offsets

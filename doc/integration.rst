@@ -20,8 +20,10 @@ State of the layout
 
 The released layout is layout-18, which ``make signoff`` built from a clean
 checkout of commit dbcff4d (Layout-18, the release layout, in the run
-records). It is not signed off, because the timing audit behind four checks did not end (Open). The table gives its figures, each from that run
-unless the last column says otherwise.
+records). It is not signed off, because the timing audit behind four checks
+did not end (Open). The table gives its figures from the whole sign-off runs
+of that layout. The fourth of them, at commit 6ae24cf, rebuilt it byte for
+byte and reached a verdict in every check outside the audit.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +53,8 @@ unless the last column says otherwise.
      - +5.7 ps worst (``shift`` at FF), +9.8 ps in ``func`` at FF
      - sign-off slack
    * - clock insertion, skew, clock-pin slew, port registers
-     - within 350 ps, 80 ps, 60 ps and 30 ps of the mean at every corner
+     - insertion within 350 ps, skew within 80 ps and port registers within
+       30 ps of the mean at every corner, clock-pin slew within 60 ps at TT
        (Clocks)
      - ``make check-clock-tree``
    * - static drop
@@ -70,7 +73,8 @@ unless the last column says otherwise.
      - pass
      - ``make views``
    * - timing audit (sdc, constrained, exceptions, clocks)
-     - not judged, the audit needs over 7 hours a mode; sdc, constrained and exceptions pass in an early run on the final DEF
+     - not judged, since the audit needs over 7 hours a mode, but sdc,
+       constrained and exceptions pass in an early run on the final DEF
      - sign-off
 
 Ports and modes
@@ -375,7 +379,7 @@ period less that delay after the edge.
 
 The SDC drives every input with a ``BUFx4_ASAP7_75t_L`` and loads every
 output with 3 fF. Each of the 511 ports that meet logic, 391 inputs and 120
-outputs, has a buffer at its pin since layout-15, a BUFx2 on an input and a
+outputs, has a buffer at its pin since layout-16, a BUFx2 on an input and a
 BUFx4 on an output. Every other port meets a register directly, except the
 scan ports, which have a BUFx4 each, and ``clk``, which feeds the clock tree.
 
@@ -554,13 +558,23 @@ scanshift``) traces every chain of the stitched netlist against
 ``scan_chains.txt``, shifts a pattern through every chain in simulation and
 reports each chain's length and polarity. The test patterns must follow it.
 
+The kit's Liberty makes the rising arc of each clock gate conditional on
+its ``SE`` pin. With ``test_mode`` at 1 by case analysis, a timer that
+reads it unchanged finds no clock on the registers behind the four output
+clock gates in shift, so their scan paths and 273 of the 560 outputs go
+untimed. Sign-off reads a copy of the Liberty without those conditions,
+and a chip-level timing run of the shift mode needs the same (Cost of the
+timing audit at SS on layout-13, in the run records).
+
 Open
 ----
 
 - The timing audit behind the sdc, constrained, exceptions and clocks checks
   did not end on layout-18. It makes two passes over every port at SS, 7 to
-  8 hours a mode, and three whole runs were stopped in it (Layout-18, the
-  release layout, in the run records). Until a run ends, sign-off has not
+  8 hours a mode, and four whole runs were stopped in it (Layout-18, the
+  release layout, in the run records). A search from a port is slow
+  because the timer's clock reconvergence pessimism removal keeps a path
+  record for every register in a pin's fan-in. Until a run ends, sign-off has not
   judged the port budgets with propagated clocks, the clock-pin slew or the
   port registers' offsets from the mean arrival, and the block is not signed
   off. The project's clock tree check stands in for the slew and the offsets

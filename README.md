@@ -17,27 +17,30 @@ unit between the pairs of outputs 1 and 2.
 ## State
 
 Release 1.0 is layout-18, built by `make signoff` from a clean checkout of
-commit dbcff4d. The later commits up to this README change only records,
-documents, the pending list, the sign-off patience and the port buffer
-script, with which the flow gives the same final DEF and netlist byte for
-byte. The layout is clean: 0 router violations, DRC and LVS passing, and
-zero exceptions to the manufacturability rules. In its whole sign-off run,
-every check that reached a verdict passed, timing in both modes at every
-corner included. The four checks behind the timing audit had none. Goals and
-record, which a whole run judges at its end, passed in a shorter run on the
-same layout at commit fba382a (`runs/layout18.rst`). The project's own
-checks, the hand-off views and the pin order passed as well.
+commit dbcff4d. The later commits up to this README change records,
+documents, the pending list, the sign-off patience, one line of the port
+buffer script, the project's clock tree check with its self-test cases, and
+the landing script. The flow still gives the same final DEF, netlist and
+SPEF byte for byte, as the fourth whole run at commit 6ae24cf showed. The
+layout is clean: 0 router violations, DRC and LVS passing, and zero
+exceptions to the manufacturability rules. In that run all 22 checks that
+reached a verdict passed, timing in both modes at every corner included, and
+three had nothing to judge. The four checks behind the timing audit had no
+verdict. Goals and record, which a whole run judges at its end, passed in a
+shorter run on the same layout at commit fba382a (`runs/layout18.rst`). The
+project's own checks, the hand-off views and the pin order passed as well.
 
 The block is **not signed off**. These items stay open:
 
 | item | best figure | cause |
 |---|---|---|
-| sign-off sdc, constrained, exceptions | pass in an early run on the final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input; alone on the machine its first pass took 3 h 28 min in func and 3 h 53 min in shift, so a mode needs 7 to 8 hours; three whole runs and the `--release` run were stopped in it |
+| sign-off sdc, constrained, exceptions | pass in an early run on the final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input, so a mode needs 7 to 8 hours with the machine to itself, and none of the four whole runs on layout-18 finished it. A search costs that much because the timer's clock reconvergence pessimism removal keeps a path record for every register in a pin's fan-in, 21.7 million in all (`runs/timing_audit.rst`) |
 | sign-off clocks | on the final SPEF, insertion 326.7 ps and skew 52.1 ps at SS, clock-pin slew 35.1 ps at TT, port registers -9.1 to +19.5 ps from the mean at SS (`make check-clock-tree`) | the same audit |
 
 The four rows stand in `signoff/pending` with their reasons, and
-`patience` is now 8 (`runs/layout18.rst`). A whole run needs a machine to
-itself for about 8 hours, longer than a working session.
+`patience` is now 8 (`runs/layout18.rst`). Runs on the build machine end
+within 8 hours, and a whole run needs about 8 hours for the audit alone, so
+the audit has not finished there.
 
 ## Targets and results
 
@@ -52,15 +55,15 @@ those figures are estimates.
 |---|---|---|---|
 | sustained throughput, uniform load | 94% or more | 100% at every output | sign-off bench, `test=workload` |
 | request to grant, uncontended | at most 4 cycles | 4 cycles | sign-off bench, `test=workload` |
-| bench, coverage, mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, coverage passes, 28 of 30 and 19 of 20 caught | sign-off bench, coverage, mutants |
+| bench, coverage, mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, coverage passes, 28 of 30 and 19 of 20 caught | sign-off bench, coverage, mutants (fourth whole run) |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 0 ps or better | +39.4 ps (func), +5,402.8 ps (shift) | sign-off slack |
 | hold at SS and FF, 8 ps uncertainty | 0 ps or better | +5.7 ps worst (shift, FF), +9.8 ps in func at FF | sign-off slack |
-| port budgets | the specification's delays | not judged with propagated clocks: the audit did not end (see State); sdc, constrained and exceptions pass early on the final DEF | sign-off sdc, constrained, exceptions |
-| port registers | within 30 ps of the mean arrival at every corner | -9.1 to +19.5 ps at SS, -7.6 to +18.6 at TT, -8.9 to +18.7 at FF; sign-off's clocks check had no verdict | `make check-clock-tree` on the final SPEF |
-| clock-pin slew | 60 ps at TT | 35.1 ps at TT, 48.7 at SS | `make check-clock-tree` on the final SPEF |
+| port budgets | the specification's delays | not judged with propagated clocks, since the audit did not end (see State), but sdc, constrained and exceptions pass early on the final DEF | sign-off sdc, constrained, exceptions |
+| port registers | within 30 ps of the mean arrival at every corner | -9.1 to +19.5 ps at SS, -7.6 to +18.6 at TT, -8.9 to +18.7 at FF, with no verdict from sign-off's clocks check | `make check-clock-tree` on the final SPEF |
+| clock-pin slew | 60 ps at TT | 35.1 ps at TT, 48.7 at SS, 27.8 at FF | `make check-clock-tree` on the final SPEF |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | pass, 511 port buffers | sign-off electrical |
-| starting utilization | 46% | 45.8% at the floorplan, 49.4% routed | `make check-floorplan`, sign-off size |
-| outline | about 5:1, die at most 23,650 um2 | 4.97:1, die 334.314 x 70.740 um (23,649.4 um2), goals pass | `make check-floorplan`, sign-off size figures |
+| starting utilization | 46% | 45.8% at the floorplan with padding, 49.4% routed | `make check-floorplan`, sign-off size |
+| outline | about 5:1, die at most 23,650 um2 | core 4.97:1, die 334.314 x 70.740 um (23,649.4 um2), goals pass | `make check-floorplan`, sign-off size figures |
 | SLVT share | 32% of cells or less | 3.82% (2,325 of 60,887) | `make check-vt-share` |
 | clock insertion | 350 ps or less | 326.7 ps at SS, 244.6 at TT, 199.3 at FF | `make check-clock-tree` on the final SPEF |
 | clock skew | 80 ps or less | 52.1 ps at SS, 41.8 at TT, 38.9 at FF | `make check-clock-tree` on the final SPEF |
@@ -69,7 +72,7 @@ those figures are estimates.
 | clock nets above the last buffer level on M6 and M7 | 0 exceptions | 0 on 51 nets | `make check-rules` |
 | padding on cells with five or more signal pins | 0 exceptions | 0 on 26,224 cells | `make check-rules` |
 | one track in four empty on M6 and M7 | 0 exceptions | 0 | `make check-rules` |
-| routing | no overflow, no router violations | 79 tracks over the adjusted capacity with free tracks on every edge, 0 violations | flow log, sign-off routing |
+| routing | no overflow, no router violations | 79 tracks over the adjusted capacity, on edges that all keep free tracks, and 0 violations | flow log, sign-off routing |
 | DRC and LVS | no class of error beyond a stock block's | pass (32,260 markers of stock classes), LVS pass | sign-off drc, lvs |
 | placed cells | about 50,000 (estimate) | 60,887 placed, 44,376 logic cells, 8,856.7 um2 | sign-off size |
 | power at TT | none | 78.2 mW, 57.1 mW of it in the SRAMs (estimate) | sign-off power |
@@ -96,10 +99,12 @@ The test command is `make ci`. `.ci/run` installs what it uses and calls it.
 | `make views` | the hand-off views in build/views, then their check |
 | `make pin-order` | the pin order for both neighbours, from the final layout |
 
-The flow and the sign-off command each need about 8 cores. The flow takes
-about 4 minutes to GDS. The timing audit of a whole sign-off run takes over
-7 hours a mode (`runs/layout18.rst`), and `--only` without sdc,
-constrained, exceptions and clocks runs the rest in about 17 minutes.
+The flow and the sign-off command each need about 8 cores. In the fourth
+whole run of layout-18 the flow took 6 minutes from a clean checkout to GDS,
+and every sign-off check outside the timing audit had its verdict 11 minutes
+after the command started. The audit itself takes over 7 hours a mode
+(`runs/layout18.rst`), so `--only` without sdc, constrained, exceptions and
+clocks is the practical run between layouts.
 
 ## Tools
 
