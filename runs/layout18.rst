@@ -118,7 +118,7 @@ The DRC markers are those of the kit's cells and vias that any ASAP7 block
 shows (``V5.M6.AUX.2`` 12,666, ``V4.M5.AUX.2`` 6,146 and ``M1.S.2`` 2,903
 the largest), which sign-off's drc check accepts.
 
-Goals and record had no verdict in either whole run. On the layout that
+Goals and record had no verdict in the whole runs. On the layout that
 ``make signoff`` rebuilt at commit fba382a, the same as layout-18 byte for
 byte in ``6_final.def``, ``6_final.v`` and ``6_final.spef``, a run of
 ``--only design,size,placement,bench,routing,slack,power,goals,record``
@@ -161,7 +161,8 @@ needs over 7 hours, beyond the 6 hours that ``patience = 6`` allows. The
 estimate of 250 minutes a mode in Cost
 of the timing audit at SS on layout-13 counted one pass only.
 
-Both runs were stopped in the second pass, so neither printed a verdict.
+Both runs were stopped, the one from ``make signoff`` in its second pass and
+the release run in its first, so neither printed a verdict.
 ``patience`` is now 8, which allows 8 hours.
 
 A third whole run, from ``make signoff`` in a clean checkout of commit
@@ -184,9 +185,75 @@ stopped                         06:17       06:17
 Over windows of 30 minutes its inputs took 2.3 to 3.3 s each in func and
 2.6 to 3.5 s in shift, 2.7 s and 3.0 s on average. A mode therefore needs
 about 7 and 7.8 hours, and the whole run, with the flow and the project's
-checks ahead of it, about 8 hours. That is more than the 6 hours in which
-a session has to land its work, so this run was stopped too, and the four
-rows stay in ``signoff/pending`` with these figures.
+checks ahead of it, about 8 hours. Runs on the build machine end within
+8 hours, so this run was stopped too, and the four rows stay in
+``signoff/pending`` with these figures.
+
+A fourth whole run, from ``make signoff`` in a clean checkout of commit
+6ae24cf, rebuilt ``6_final.def``, ``6_final.v`` and ``6_final.spef`` byte
+for byte again, in 6 minutes from synthesis to GDS. Its project checks
+passed with the same figures as before, among them::
+
+   padding INFO 26224 cells of 67 masters with five or more signal pins (clock pins counted), site 0.054 um
+   padding PASS 0 exceptions
+   utilization PASS 45.82% with padding at floorplan; the core is +0.4% against 21830.7 um2 for 46% (tolerance 5%)
+   aspect_ratio PASS core 4.97:1, -0.6% from 5:1 (tolerance 10%)
+   clock_slew INFO ss: 48.7 ps at g_output[2].u_output.u_sram_high.u_macro/wclk
+   clock_slew INFO ff: 27.8 ps at g_output[2].u_output.u_sram_high.u_macro/wclk
+   clock_slew PASS tt: 35.1 ps at g_output[2].u_output.u_sram_high.u_macro/wclk (at most 60)
+
+The sign-off command gave a verdict in every check outside the timing audit
+within 11 minutes, as listed below in full. Mutants caught 28 of
+the 30 drawn over all modules and 19 of the 20 in control logic, with one
+more proved equivalent.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 28 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    6 of 6 items passed, 39 s
+   PASS  grid         7 of 7 items passed, 41 s
+   PASS  design       14 of 14 items passed, 44 s
+   PASS  macros       7 of 7 items passed, 52 s
+   PASS  coverage     3 of 3 items passed, 56 s
+   PASS  bench        15 of 15 items passed, 56 s
+   PASS  crossings    3 of 3 items passed, 105 s
+   PASS  equiv        6 of 6 items passed, 113 s
+   PASS  rtl          6 of 6 items passed, 166 s
+   PASS  lvs          7 of 7 items passed, 224 s
+   PASS  parasitics   3 of 3 items passed, 400 s
+   PASS  electrical   13 of 13 items passed, 401 s
+   PASS  corners      11 of 11 items passed, 402 s
+   PASS  slack        36 of 36 items passed, 403 s
+   PASS  routing      6 of 6 items passed, 516 s
+   PASS  gatesim      22 of 22 items passed, 524 s
+   PASS  power        3 of 3 items passed, 550 s
+   PASS  drc          3 of 3 items passed, 564 s
+   PASS  mutants      2 of 2 items passed, 611 s
+   PASS  ir           2 of 2 items passed, 651 s
+
+The audit set up both modes by 07:05, had the machine to itself apart
+from the search time runs in Cost of the timing audit at SS on layout-13
+(about 25 minutes on four cores) and one landing run, and was stopped at
+11:32 in its second pass. The pass ends are read from the row counts,
+which were logged every 5 minutes.
+
+=========================  ==========  ==========
+audit at SS, fourth run    func        shift
+=========================  ==========  ==========
+set up                     07:05       07:05
+first pass ended           10:33       11:03
+first pass, duration       3 h 28 min  3 h 58 min
+second pass, ports done         1,796       1,074
+stopped                         11:32       11:32
+=========================  ==========  ==========
+
+The first passes took as long as in the third run, so the figures for a
+whole run stand, and the four rows stay in ``signoff/pending``.
 
 What the project has in their place is narrower. ``make check-clock-tree``
 judges insertion, skew, the clock-pin slew at TT and the port registers'
