@@ -21,7 +21,7 @@ review's findings (CL). The last column
 names what covers each row: bench runs by their ``test`` name, the two Murphi
 models, the project's checks by their make target, and layout runs by their
 name in the run records. Every bench run named passes on the RTL with
-``OUTSTANDING`` at 4. Layout-18 is the release layout.
+``OUTSTANDING`` at 4. Layout-19 is the release layout.
 
 Findings
 --------
@@ -121,8 +121,8 @@ Findings
      - ``make check-clock-tree-placed`` on the trial tree of layout-9, 239.2
        ps and 71.0 ps at SS, 258.1 ps and 77.9 ps with the functional SDC,
        148.1 ps and 41.3 ps at FF, each SRAM on its own ``BUFx12f``. On
-       extracted wires of layout-18, ``make check-clock-tree`` read 326.7 ps
-       and 52.1 ps at SS with the flow's tree (CL-5).
+       extracted wires of layout-19, ``make check-clock-tree`` read 328.7 ps
+       and 54.7 ps at SS with the flow's tree (CL-5).
    * - DR-9
      - A 50 ps input minimum counted from the ideal clock would need about
        120 ps of hold buffering on each of the 4,481 north input bits.
@@ -194,7 +194,7 @@ Lesser points
      - low
      - SLVT is used only where a path needs it, LVT everywhere else.
      - SLVT share at layout-9, 17.6% placed and 12.6% after the trial tree.
-       ``make check-vt-share`` on routed layout-18, 3.82%.
+       ``make check-vt-share`` on routed layout-19, 2.70%.
 
 Second review
 -------------
@@ -324,9 +324,12 @@ floorplan change made for CL-1.
        pushed mux groups 3 and 4 out of the middle band. Outputs 1 and 2
        each move 14 um outward so the unit needs no wings, and each far
        chain register sits on its output's side. ``-allow_congestion`` is
-       gone from the flow.
+       gone from the flow. M4 keeps its routing margin inside the SRAM
+       pairs alone, and the design is routed afresh after the setup repair.
      - layout-15 (85 tracks over the adjusted capacity, none short of
-       tracks, and 0 violations after detailed routing)
+       tracks, and 0 violations after detailed routing), and layout-19 (27
+       tracks at the route that detailed routing follows, all edges with
+       free tracks, 0 violations). The 27 stay open in ``signoff/pending``.
    * - CL-2
      - The timing audit behind the sdc, constrained, exceptions and clocks
        checks did not end within 180 minutes in either mode.
@@ -339,14 +342,14 @@ floorplan change made for CL-1.
        selects the clock, and sign-off needs the removal, so nothing in the
        design or the SDC can be changed to shorten it. The audit makes two
        passes over the ports, over 7 hours a mode, and every whole run of
-       layout-18 was stopped before the audit ended, since runs on the
+       layouts 18 and 19 was stopped before the audit ended, since runs on the
        build machine end within 8 hours.
        Alone on the machine, the first passes took 3 h 28 min in func and
        3 h 53 min in shift.
        ``patience`` is 8, and the four checks stay in ``signoff/pending``
        with the measured time.
      - Cost of the timing audit at SS on layout-13 (its sections Time per
-       port and Where the time goes, on layout-18) and Layout-18, the
+       port and Where the time goes, on layout-18) and Layout-18, the first
        release layout (run records), with the early run on the final DEF
        for sdc, constrained and exceptions, and ``make check-clock-tree``
        for the clock-pin slew and the port registers' offsets
@@ -368,7 +371,7 @@ floorplan change made for CL-1.
        ``HB*xp67*``. The miss comes from the reference register and the
        derates on the whole latency, not from a late port register, which
        sits 0.8 ps from the mean on the flow's tree. On the release layout
-       the 4,982 port registers lie -9.1 to +19.5 ps from the mean at SS.
+       the 4,982 port registers lie -8.0 to +21.9 ps from the mean at SS.
      - Planned clock tree on layout-14 (run records), trials and port
        register offsets at SS and FF, and ``make check-clock-tree`` on the
        release layout

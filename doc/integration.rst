@@ -18,12 +18,11 @@ The outline was frozen at RTL freeze (commit 403ed43). The die is
 State of the layout
 -------------------
 
-The released layout is layout-18, which ``make signoff`` built from a clean
-checkout of commit dbcff4d (Layout-18, the release layout, in the run
+The released layout is layout-19, which ``make signoff`` built from a clean
+checkout of commit 2cc12ed (Layout-19, the release layout, in the run
 records). It is not signed off, because the timing audit behind four checks
-did not end (Open). The table gives its figures from the whole sign-off runs
-of that layout. The fourth of them, at commit 6ae24cf, rebuilt it byte for
-byte and reached a verdict in every check outside the audit.
+did not end (Open). The table gives its figures from that run, which
+reached a verdict in every check outside the audit.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +35,7 @@ byte and reached a verdict in every check outside the audit.
      - 0 violations, 0 open nets
      - flow, sign-off routing
    * - DRC
-     - no class of error beyond a stock block's (32,260 markers of the
+     - no class of error beyond a stock block's (32,477 markers of the
        kit's own classes)
      - sign-off drc
    * - LVS, parasitics
@@ -46,11 +45,11 @@ byte and reached a verdict in every check outside the audit.
      - no finding
      - sign-off crossings
    * - setup at SS
-     - +39.4 ps in ``func``, +5,402.8 ps in ``shift`` (estimate, see
+     - +40.1 ps in ``func``, +5,393.9 ps in ``shift`` (estimate, see
        Hand-off views)
      - sign-off slack
    * - hold at SS and FF
-     - +5.7 ps worst (``shift`` at FF), +9.8 ps in ``func`` at FF
+     - +6.4 ps worst (``shift`` at FF), +10.4 ps in ``func`` at FF
      - sign-off slack
    * - clock insertion, skew, clock-pin slew, port registers
      - insertion within 350 ps, skew within 80 ps and port registers within
@@ -228,16 +227,16 @@ Clocks
 
 The tree is built by the flow from the ``clk`` pin through the clock mux.
 Clock nets above the last buffer level run on M6 and M7 only, and each SRAM
-has a clock driver of its own beside its pins. On layout-18 the tree met its
+has a clock driver of its own beside its pins. On layout-19 the tree met its
 limits at every corner, on the flow's extraction of the final layout
 (``make check-clock-tree``, without derating):
 
 ======  ===========  ========  ==============  =================
 corner  insertion    skew      clock-pin slew  port registers
 ======  ===========  ========  ==============  =================
-SS      326.7 ps     52.1 ps   48.7 ps         -9.1 to +19.5 ps
-TT      244.6 ps     41.8 ps   35.1 ps         -7.6 to +18.6 ps
-FF      199.3 ps     38.9 ps   27.8 ps         -8.9 to +18.7 ps
+SS      328.7 ps     54.7 ps   48.7 ps         -8.0 to +21.9 ps
+TT      246.2 ps     43.8 ps   35.1 ps         -6.8 to +20.5 ps
+FF      200.6 ps     40.6 ps   27.8 ps         -7.7 to +20.3 ps
 limit   350 ps       80 ps     60 ps at TT     30 ps either way
 ======  ===========  ========  ==============  =================
 
@@ -413,7 +412,8 @@ Pin order
 ``PIN_ORDER_FILE`` another output. The script stops without a file if any
 signal port lacks exactly one placed pin on a die edge. The copy for the
 neighbours is ``doc/pin_order.csv``, written by ``make signoff`` from
-layout-18 and committed unchanged. It holds 5,082 pins, 4,739 on the north
+layout-18 and committed unchanged. Layout-19 has the same pins, and its
+run wrote the same file line for line. It holds 5,082 pins, 4,739 on the north
 edge, 274 on the south and 69 on the west.
 
 The file begins with four lines starting with ``#``, which name the script
@@ -504,7 +504,7 @@ To carry a route from slice to slice, the chip must place each slice so that
 its M6 and M7 track grids fall on the chip's own. Slices along one route
 must stand at the same x for the M7 tracks or the same y for the M6 tracks,
 and in the same orientation. The rule check (``make check-rules``) reports
-every shape on a reserved track. It found 0 on layout-18, with the M8
+every shape on a reserved track. It found 0 on layout-19, with the M8
 straps moved clear of the SRAM edges (Static drop with a grid over each
 SRAM, in the run records).
 
@@ -529,7 +529,7 @@ VDD    1.86%            at most 1.14%
 VSS    1.58%            at most 1.42%
 =====  ===============  ===========================================
 
-The figures are from the sign-off of layout-18. The drop is static, at
+The figures are from the sign-off of layout-19. The drop is static, at
 TT, with the workload's activity, each SRAM at 2.5 mW and ideal supplies at
 every M9 pin, and the worst point is an SRAM at 13.0 mV on ``VDD`` and
 11.1 mV on ``VSS``. The block's own limit is 3%, so a chip that needs a
@@ -570,9 +570,10 @@ Open
 ----
 
 - The timing audit behind the sdc, constrained, exceptions and clocks checks
-  did not end on layout-18. It makes two passes over every port at SS, 7 to
-  8 hours a mode, and four whole runs were stopped in it (Layout-18, the
-  release layout, in the run records). A search from a port is slow
+  did not end on layouts 18 and 19. It makes two passes over every port at
+  SS, 7 to 8 hours a mode, and no whole run has got through it (Layout-18,
+  the first release layout, and Layout-19, the release layout, in the run
+  records). A search from a port is slow
   because the timer's clock reconvergence pessimism removal keeps a path
   record for every register in a pin's fan-in. Until a run ends, sign-off has not
   judged the port budgets with propagated clocks, the clock-pin slew or the
@@ -586,5 +587,5 @@ Open
   since no layout of the neighbours is available.
 - The clock tree is the flow's own, not the planned M6 trunk from the west
   pin, which missed insertion and skew on its routed wires (Planned clock
-  tree on layout-14, in the run records). It leaves 23.3 ps of the insertion
+  tree on layout-14, in the run records). It leaves 21.3 ps of the insertion
   limit at SS.

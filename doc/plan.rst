@@ -1008,8 +1008,13 @@ columns from 40 to 60, 100 to 120 and 200 to 240 um from the west edge, over
 outputs 0, 1 and 2, hold 82% of it, and at output 2 it sits over the two
 SRAMs at every height and little in the channel between them. Only about 6%
 lies within 1.5 um of the north band edge. So the band edge of DR-6 is not
-the limit, but the east-west wiring across the SRAM columns is. This is the
-state of layout-9, and the routing work on it is in progress.
+the limit, but the east-west wiring across the SRAM columns is. That was
+the state of layout-9. On the release layout, layout-19, the route that
+detailed routing follows has 27 tracks over the adjusted capacity, all on
+edges with free tracks, at the outer edges of the SRAM pairs of outputs 1
+and 2. There the mux groups' wires rise over the SRAM tops. M4 keeps its
+routing margin inside the SRAM pairs alone, since no standard cell has a
+pin on M4 (Layout-19, the release layout, in the run records).
 
 Wires from a slice
 ~~~~~~~~~~~~~~~~~~
@@ -1068,8 +1073,8 @@ between three bits (4 to 7) and four bits (8 to 12), which was estimated at
 about 1% of the cells. The first placements at 8 gave about 56,000 cells, so
 ``OUTSTANDING`` is set to 4, the value nearest 50,000. Every bench run passes
 with it, and the workload still sustains 100%. The cell counts above were
-measured at 8. At 4, the release layout (layout-18) has 44,376 logic cells
-and 60,887 placed cells, the hold and port buffers included. The ingress
+measured at 8. At 4, the release layout (layout-19) has 44,376 logic cells
+and 61,593 placed cells, the hold and port buffers included. The ingress
 obeys the same limit, so the value is frozen with the interface.
 
 Planned and measured
@@ -1085,12 +1090,12 @@ Planned and measured
    * - standard cells
      - about 50,000 placed
      - 46,947 at the first synthesis, 47,092 with the chain registers,
-       56,217 placed and 68,026 after the trial tree (layout-9), 60,887
-       placed with 44,376 logic cells on the release layout (layout-18)
+       56,217 placed and 68,026 after the trial tree (layout-9), 61,593
+       placed with 44,376 logic cells on the release layout (layout-19)
    * - flip-flops
      - about 10,500
      - 10,345 at the first synthesis, 10,939 with the chain registers,
-       10,683 on layout-18
+       10,683 on layout-19
    * - scheduling unit
      - 1,700 flip-flops, 8,700 cells, 1,350 um2
      - 2,653 flip-flops, 19,647 cells, 2,819 um2 with padding
@@ -1103,26 +1108,27 @@ Planned and measured
    * - SLVT share
      - at most 32%
      - 11% at the first synthesis, 17.6% placed and 12.6% after the trial
-       tree (layout-9), 3.82% routed (layout-18)
+       tree (layout-9), 2.70% routed (layout-19)
    * - scheduling loop at SS
      - one cycle
      - +51.0 ps placed, +4.2 ps after the trial tree (layout-9), and
-       +39.4 ps for the whole block at sign-off (layout-18)
+       +40.1 ps for the whole block at sign-off (layout-19)
    * - clock insertion
      - at most 350 ps (estimate 325 to 375 ps)
      - 239.2 ps, 258.1 ps with the functional SDC (layout-9 trial tree),
-       326.7 ps at SS on extracted wires (layout-18)
+       328.7 ps at SS on extracted wires (layout-19)
    * - clock skew
      - at most 80 ps
      - 71.0 ps, 77.9 ps with the functional SDC (layout-9 trial tree),
-       52.1 ps at SS on extracted wires (layout-18)
+       54.7 ps at SS on extracted wires (layout-19)
    * - hold cells on input port paths
      - up to 8,962
      - 8,365 (layout-9 trial tree)
    * - global route overflow
      - none
-     - 43,633 tracks (layout-9), and on layout-18 79 tracks over the
-       adjusted capacity with free tracks on every edge
+     - 43,633 tracks (layout-9), and on layout-19 27 tracks over the
+       adjusted capacity at the route that detailed routing follows, with
+       free tracks on every edge (open)
    * - sustained throughput
      - at least 94%
      - 100% (``test=workload``)

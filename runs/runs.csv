@@ -48,3 +48,10 @@ layout-14-trunk,route,,,,,3538,,clock_tree.rst,real
 layout-14-halves,cts,44.2,0.0,9.6,,,,clock_tree.rst,real
 layout-14-halves,grt-setup,-81.2,,-58.4,6290,,,clock_tree.rst,real
 layout-18,route,39.4,0.0,5.7,79,0,8856.7,layout18.rst,real
+layout-19-trial-a,grt-setup,17.7,,5.1,207,,,layout19.rst,real
+layout-19-trial-b,grt-setup,26.7,,-1.8,205,,,layout19.rst,real
+layout-19-trial-c,grt-setup,21.8,,-1.5,27,,,layout19.rst,real
+layout-19-trial-e,grt-setup,13.8,,-8.5,28,,,layout19.rst,real
+layout-19-trial-f,grt-setup,17.1,,5.0,89,,,layout19.rst,real
+layout-19-trial-g,grt-setup,-14.0,,-4.9,19,,,layout19.rst,real
+layout-19,route,40.1,0.0,6.4,27,0,8901.2,layout19.rst,real

@@ -162,7 +162,7 @@ Correction from layout-18
 The whole runs on layout-18 showed that the audit goes through every port
 twice, in two passes of about the same length. The estimate above counted
 one pass, so a mode needs over 7 hours, not 250 minutes (Layout-18, the
-release layout).
+first release layout).
 
 Where the time goes, on layout-18
 ---------------------------------

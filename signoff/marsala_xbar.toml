@@ -2,7 +2,7 @@
 include = "signoff/marsala_xbar.limits.toml"
 design = "design.json"
 # The timing audit at SS needs over 7 hours a mode, in two passes over the
-# ports (Layout-18, the release layout, in the run records)
+# ports (Layout-18, the first release layout, in the run records)
 patience = 8
 
 [files]

@@ -8,46 +8,47 @@ free slot in the output's buffer, and each output drains its cells to its
 egress one cell per credit. The block is flat, one level named
 `marsala_xbar`, on ASAP7 at 1.0 GHz, and the chip places it 128 times.
 
-![routed layout of layout-18](runs/route_release.png)
+![routed layout of layout-19](runs/route_release.png)
 
-The picture is the routed release layout, layout-18: the input slices along
+The picture is the routed release layout, layout-19: the input slices along
 the north edge, the four SRAM pairs on the south edge, and the scheduling
 unit between the pairs of outputs 1 and 2.
 
 ## State
 
-Release 1.0 is layout-18, built by `make signoff` from a clean checkout of
-commit dbcff4d. The later commits up to this README change records,
-documents, the pending list, the sign-off patience, one line of the port
-buffer script, the project's clock tree check with its self-test cases, and
-the landing script. The flow still gives the same final DEF, netlist and
-SPEF byte for byte, as the fourth whole run at commit 6ae24cf showed. The
-layout is clean: 0 router violations, DRC and LVS passing, and zero
-exceptions to the manufacturability rules. In that run all 22 checks that
-reached a verdict passed, timing in both modes at every corner included, and
-three had nothing to judge. The four checks behind the timing audit had no
-verdict. Goals and record, which a whole run judges at its end, passed in a
-shorter run on the same layout at commit fba382a (`runs/layout18.rst`). The
+Release 1.0 is layout-19, built by `make signoff` from a clean checkout of
+commit 2cc12ed. It has the netlist, placement and clock tree of layout-18,
+and a global route that keeps the M4 margin inside the SRAM pairs and routes
+afresh after the setup repair, which took the overflow at the route that
+detailed routing follows from 244 to 27 tracks. The later commits up to this
+README change records, documents, the pending list and a comment in the
+sign-off configuration. The layout is clean: 0 router violations, DRC and
+LVS passing, and zero exceptions to the manufacturability rules. In that run all 22 checks that reached a verdict
+passed, timing in both modes at every corner included, and three had
+nothing to judge. The four checks behind the timing audit had no verdict.
+Goals passed in a shorter run on the same layout (`runs/layout19.rst`). The
 project's own checks, the hand-off views and the pin order passed as well.
 
 The block is **not signed off**. These items stay open:
 
 | item | best figure | cause |
 |---|---|---|
-| sign-off sdc, constrained, exceptions | pass in an early run on the final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input, so a mode needs 7 to 8 hours with the machine to itself, and none of the four whole runs on layout-18 finished it. A search costs that much because the timer's clock reconvergence pessimism removal keeps a path record for every register in a pin's fan-in, 21.7 million in all (`runs/timing_audit.rst`) |
-| sign-off clocks | on the final SPEF, insertion 326.7 ps and skew 52.1 ps at SS, clock-pin slew 35.1 ps at TT, port registers -9.1 to +19.5 ps from the mean at SS (`make check-clock-tree`) | the same audit |
+| sign-off sdc, constrained, exceptions | pass in an early run on the final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input, so a mode needs 7 to 8 hours with the machine to itself, and none of the whole runs on layouts 18 and 19 finished it. A search costs that much because the timer's clock reconvergence pessimism removal keeps a path record for every register in a pin's fan-in, 21.7 million in all (`runs/timing_audit.rst`) |
+| sign-off clocks | on the final SPEF, insertion 328.7 ps and skew 54.7 ps at SS, clock-pin slew 35.1 ps at TT, port registers -8.0 to +21.9 ps from the mean at SS (`make check-clock-tree`) | the same audit |
+| global route overflow | 27 tracks over the adjusted capacity on 27 edges, all with free tracks, and 0 router violations | the mux groups' wires crowd over the outer edges of the SRAM pairs of outputs 1 and 2, where the SRAMs block M1 to M4 below their tops. Three changes aimed at it. Moving outputs 1 and 2 outward took the first route from 6,333 to 64 tracks (layout-15), the far chain registers on their output's side left 65, and the M4 margin in the SRAM pairs with a fresh route after the repair took the route that detailed routing follows from 244 to 27 (layout-19). The rest needs a floorplan change (`runs/layout19.rst`) |
 
-The four rows stand in `signoff/pending` with their reasons, and
-`patience` is now 8 (`runs/layout18.rst`). Runs on the build machine end
-within 8 hours, and a whole run needs about 8 hours for the audit alone, so
-the audit has not finished there.
+The four sign-off rows stand in `signoff/pending` with their reasons,
+beside a row of the project's own for the overflow, and `patience` is 8
+(`runs/layout18.rst`). Runs on the build machine end within 8 hours, and a
+whole run needs about 8 hours for the audit alone, so the audit has not
+finished there.
 
 ## Targets and results
 
-Every figure below is of layout-18, which `make signoff` built from a clean
-checkout of commit dbcff4d (run record `runs/layout18.rst`). Sign-off
+Every figure below is of layout-19, which `make signoff` built from a clean
+checkout of commit 2cc12ed (run record `runs/layout19.rst`). Sign-off
 figures come from that run and from the `--record` run on the same layout
-(commit a8ca19e, `runs/signoff.csv`). SRAM timing and power rest on the
+and commit (`runs/signoff.csv`). SRAM timing and power rest on the
 kit's typical-only SRAM view and the specification's 2.5 mW per SRAM, so
 those figures are estimates.
 
@@ -55,26 +56,26 @@ those figures are estimates.
 |---|---|---|---|
 | sustained throughput, uniform load | 94% or more | 100% at every output | sign-off bench, `test=workload` |
 | request to grant, uncontended | at most 4 cycles | 4 cycles | sign-off bench, `test=workload` |
-| bench, coverage, mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, coverage passes, 28 of 30 and 19 of 20 caught | sign-off bench, coverage, mutants (fourth whole run) |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 0 ps or better | +39.4 ps (func), +5,402.8 ps (shift) | sign-off slack |
-| hold at SS and FF, 8 ps uncertainty | 0 ps or better | +5.7 ps worst (shift, FF), +9.8 ps in func at FF | sign-off slack |
+| bench, coverage, mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, coverage passes, 28 of 30 and 19 of 20 caught | sign-off bench, coverage, mutants |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 0 ps or better | +40.1 ps (func), +5,393.9 ps (shift) | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty | 0 ps or better | +6.4 ps worst (shift, FF), +10.4 ps in func at FF | sign-off slack |
 | port budgets | the specification's delays | not judged with propagated clocks, since the audit did not end (see State), but sdc, constrained and exceptions pass early on the final DEF | sign-off sdc, constrained, exceptions |
-| port registers | within 30 ps of the mean arrival at every corner | -9.1 to +19.5 ps at SS, -7.6 to +18.6 at TT, -8.9 to +18.7 at FF, with no verdict from sign-off's clocks check | `make check-clock-tree` on the final SPEF |
+| port registers | within 30 ps of the mean arrival at every corner | -8.0 to +21.9 ps at SS, -6.8 to +20.5 at TT, -7.7 to +20.3 at FF, with no verdict from sign-off's clocks check | `make check-clock-tree` on the final SPEF |
 | clock-pin slew | 60 ps at TT | 35.1 ps at TT, 48.7 at SS, 27.8 at FF | `make check-clock-tree` on the final SPEF |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | pass, 511 port buffers | sign-off electrical |
-| starting utilization | 46% | 45.8% at the floorplan with padding, 49.4% routed | `make check-floorplan`, sign-off size |
+| starting utilization | 46% | 45.8% at the floorplan with padding, 49.6% routed | `make check-floorplan`, sign-off size |
 | outline | about 5:1, die at most 23,650 um2 | core 4.97:1, die 334.314 x 70.740 um (23,649.4 um2), goals pass | `make check-floorplan`, sign-off size figures |
-| SLVT share | 32% of cells or less | 3.82% (2,325 of 60,887) | `make check-vt-share` |
-| clock insertion | 350 ps or less | 326.7 ps at SS, 244.6 at TT, 199.3 at FF | `make check-clock-tree` on the final SPEF |
-| clock skew | 80 ps or less | 52.1 ps at SS, 41.8 at TT, 38.9 at FF | `make check-clock-tree` on the final SPEF |
+| SLVT share | 32% of cells or less | 2.70% (1,666 of 61,593) | `make check-vt-share` |
+| clock insertion | 350 ps or less | 328.7 ps at SS, 246.2 at TT, 200.6 at FF | `make check-clock-tree` on the final SPEF |
+| clock skew | 80 ps or less | 54.7 ps at SS, 43.8 at TT, 40.6 at FF | `make check-clock-tree` on the final SPEF |
 | static IR drop, 2.5 mW per SRAM | 3% per rail | 1.86% on VDD, 1.58% on VSS | sign-off ir |
 | scan chains | at most 600 flops | 32 chains, at most 334 flops, all shift | `make scanshift` |
 | clock nets above the last buffer level on M6 and M7 | 0 exceptions | 0 on 51 nets | `make check-rules` |
-| padding on cells with five or more signal pins | 0 exceptions | 0 on 26,224 cells | `make check-rules` |
+| padding on cells with five or more signal pins | 0 exceptions | 0 on 26,223 cells | `make check-rules` |
 | one track in four empty on M6 and M7 | 0 exceptions | 0 | `make check-rules` |
-| routing | no overflow, no router violations | 79 tracks over the adjusted capacity, on edges that all keep free tracks, and 0 violations | flow log, sign-off routing |
-| DRC and LVS | no class of error beyond a stock block's | pass (32,260 markers of stock classes), LVS pass | sign-off drc, lvs |
-| placed cells | about 50,000 (estimate) | 60,887 placed, 44,376 logic cells, 8,856.7 um2 | sign-off size |
+| routing | no overflow, no router violations | 27 tracks over the adjusted capacity at the route that detailed routing follows, on edges that all keep free tracks (open), and 0 violations | flow log, sign-off routing |
+| DRC and LVS | no class of error beyond a stock block's | pass (32,477 markers of stock classes), LVS pass | sign-off drc, lvs |
+| placed cells | about 50,000 (estimate) | 61,593 placed, 44,376 logic cells, 8,901.2 um2 | sign-off size |
 | power at TT | none | 78.2 mW, 57.1 mW of it in the SRAMs (estimate) | sign-off power |
 
 `OUTSTANDING` is 4, the value nearest the planned cell count. The placed
@@ -99,10 +100,12 @@ The test command is `make ci`. `.ci/run` installs what it uses and calls it.
 | `make views` | the hand-off views in build/views, then their check |
 | `make pin-order` | the pin order for both neighbours, from the final layout |
 
-The flow and the sign-off command each need about 8 cores. In the fourth
-whole run of layout-18 the flow took 6 minutes from a clean checkout to GDS,
-and every sign-off check outside the timing audit had its verdict 11 minutes
-after the command started. The audit itself takes over 7 hours a mode
+The flow and the sign-off command each need about 8 cores. Two whole
+sign-off runs and a shorter one side by side ran out of the build machine's
+47 GB, so whole runs go one at a time. In the run of layout-19 the flow took
+6 minutes from a clean checkout to GDS, and every
+sign-off check outside the timing audit had its verdict 18 minutes after
+the command started. The audit itself takes over 7 hours a mode
 (`runs/layout18.rst`), so `--only` without sdc, constrained, exceptions and
 clocks is the practical run between layouts.
 
@@ -123,5 +126,5 @@ and `bc`, which `.ci/run` installs.
 | `doc/plan.rst` | the plan, with the floorplan, clocking, budgets and verification |
 | `doc/design_review.rst` | the review tables of the plan and of the closure |
 | `doc/integration.rst` | the notes for chip integration |
-| `doc/pin_order.csv` | the pin order of layout-18, written by `make pin-order` |
+| `doc/pin_order.csv` | the pin order of layout-18 and layout-19, which are the same, written by `make pin-order` |
 | `runs/runs.csv`, `runs/*.rst` | the table of runs and the record of each run that decided something |
