@@ -342,8 +342,9 @@ floorplan change made for CL-1.
        selects the clock, and sign-off needs the removal, so nothing in the
        design or the SDC can be changed to shorten it. The audit makes two
        passes over the ports, over 7 hours a mode, and every whole run of
-       layouts 18 and 19 was stopped before the audit ended, since runs on the
-       build machine end within 8 hours.
+       layout-18 was stopped before the audit ended, since runs on the
+       build machine end within 8 hours. The whole run of layout-19 was
+       ended in the audit when the machine ran out of memory.
        Alone on the machine, the first passes took 3 h 28 min in func and
        3 h 53 min in shift.
        ``patience`` is 8, and the four checks stay in ``signoff/pending``

@@ -21,8 +21,9 @@ State of the layout
 The released layout is layout-19, which ``make signoff`` built from a clean
 checkout of commit 2cc12ed (Layout-19, the release layout, in the run
 records). It is not signed off, because the timing audit behind four checks
-did not end (Open). The table gives its figures from that run, which
-reached a verdict in every check outside the audit.
+did not end, and 27 tracks of global route overflow remain (Open). The
+table gives its figures from that run, which reached a verdict in every
+check outside the audit, and from the record run on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +32,10 @@ reached a verdict in every check outside the audit.
    * - check
      - result
      - run
+   * - global route
+     - 27 tracks over the adjusted capacity at the route that detailed
+       routing follows, all on edges with free tracks (open)
+     - flow
    * - detailed route
      - 0 violations, 0 open nets
      - flow, sign-off routing
@@ -580,6 +585,12 @@ Open
   port registers' offsets from the mean arrival, and the block is not signed
   off. The project's clock tree check stands in for the slew and the offsets
   (Clocks).
+- The global route that detailed routing follows has 27 tracks over the
+  adjusted capacity, 20 of them at the outer edges of the SRAM pairs of
+  outputs 1 and 2, all on edges with free tracks. Detailed routing left no
+  violation. Removing the rest needs more horizontal room over the SRAM
+  columns, a floorplan change (Layout-19, the release layout, in the run
+  records).
 - The SRAM timing rests on a typical-only view, so the figures named in
   Hand-off views are estimates, and the chip's merge must supply the SRAM's
   layout.

@@ -1011,10 +1011,11 @@ lies within 1.5 um of the north band edge. So the band edge of DR-6 is not
 the limit, but the east-west wiring across the SRAM columns is. That was
 the state of layout-9. On the release layout, layout-19, the route that
 detailed routing follows has 27 tracks over the adjusted capacity, all on
-edges with free tracks, at the outer edges of the SRAM pairs of outputs 1
-and 2. There the mux groups' wires rise over the SRAM tops. M4 keeps its
-routing margin inside the SRAM pairs alone, since no standard cell has a
-pin on M4 (Layout-19, the release layout, in the run records).
+edges with free tracks, 20 of them at the outer edges of the SRAM pairs of
+outputs 1 and 2. There the mux groups' wires rise over the SRAM tops. M4 keeps its
+routing margin only inside the SRAM pairs, for the SRAM pins, since no
+standard cell has a pin on M4 (Layout-19, the release layout, in the run
+records).
 
 Wires from a slice
 ~~~~~~~~~~~~~~~~~~

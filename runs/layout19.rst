@@ -2,10 +2,12 @@ Layout-19, the release layout
 =============================
 
 Layout-19 is the layout that ``make signoff`` built from a clean checkout
-of commit 2cc12ed, with ``FLOW_CORES=8``. It has the netlist, floorplan,
-placement and clock tree of layout-18, and differs only in the global
-route's settings. A build of the same commit in another work tree gave the
-same ``6_final.def`` byte for byte.
+of commit 2cc12ed, with ``FLOW_CORES=8``. It starts from layout-18's
+synthesized netlist, floorplan, placement and clock tree, the same
+``4_cts.def`` byte for byte, and differs in the global route's settings.
+The repairs after that route and the hold ECO therefore give a final
+netlist of their own. A build of the same commit in another work tree gave
+the same ``6_final.def`` byte for byte.
 
 .. image:: route_release.png
    :width: 100%
@@ -17,8 +19,9 @@ Global route overflow
 ---------------------
 
 Layout-18 started detailed routing from a global route with overflow. Its
-first route ended with 79 tracks over the adjusted capacity, and the two
-incremental routes after the setup repair raised that to 214 and then 244.
+first route ended with 79 tracks over the adjusted capacity, and the
+incremental routes after the design repair and the setup repair raised that
+to 214 and then 244.
 Detailed routing left no violation, since every one of those edges still
 had free tracks, but the plan asks for no overflow at the route that
 detailed routing follows.
@@ -27,12 +30,13 @@ The overflowing edges of layout-18 ran in columns at the outer edges of the
 SRAM pairs of outputs 1, 2 and 3 (x 85 to 100 um, 230 to 240 um and 275 to
 280 um), from the SRAM tops at y 30 um up to the north band. They were
 horizontal edges on M2, M4 and M6 alike (28, 25 and 24 after the first
-route). The route guides show about 1,380 horizontal wires crossing
-x = 95 um above the SRAM tops, against about 1,000 at the middle of the
-row. Most of them join unnamed gates of the mux groups, among which the
-AND-OR cells (OA332, AND5, OA22) hold most of the pins on the overflowing
-edges, and the rest are the slices' wires down to them. They have to pass
-over the SRAM columns, where the SRAMs block M1 to M4 below y 30 um.
+route). By ``scripts/guide_crossings.py`` on layout-18's route guides,
+1,381 guides on M2, M4 and M6 cross x = 95 um above the SRAM tops, against
+967 at x = 165 um near the middle of the row. The nets on the overflowing
+edges join unnamed gates, among which the mux groups' OR-AND and wide AND
+cells (OA332, OA22, AND5) hold most of the pins, and the slices' wires down
+to them. They have to pass over the SRAM columns, where the SRAMs block M1
+to M4 below y 30 um.
 
 The flow held back a tenth of M4 over the whole core, for the SRAM pins in
 the channels. No standard cell has a pin on M4, so elsewhere that tenth
@@ -42,9 +46,9 @@ changes follow from that.
 
 * M4 keeps its tenth inside each SRAM pair's outline alone, set by query
   of the SRAM instances (``flow/global_route_pre.tcl``).
-* After the setup repair and its incremental routes, the whole design is
-  routed afresh with the flow's congestion settings, and detailed routing
-  follows that route (``flow/global_route_post.tcl``).
+* After the design and setup repairs and their incremental routes, the
+  whole design is routed afresh with the flow's congestion settings, and
+  detailed routing follows that route (``flow/global_route_post.tcl``).
 
 Each trial below rebuilt layout-18's placement and clock tree, the same
 ``4_cts.def`` byte for byte, and ran the global route stage. Overflow is
@@ -74,18 +78,23 @@ g      c, with the fresh route not weighted      11      205     19      -14.0 /
 =====  ========================================  ======  ======  ======  ==========
 
 Trial c is layout-19. In trial d the router stopped at its 26th round, as
-it does with 30, because its rounds had stopped gaining. Trials a and e
-moved the overflow from M6 to M2 and M4 rather than removing it, since the
-router prefers the lower layers for their fewer vias. Trial g came closest
-but lost 36 ps of setup, since without the slack weights the critical nets
-take detours.
+it does with 30, since its rounds had stopped gaining. Trial a moved the
+overflow from M6 to M2 and M4 (54 and 49 tracks after the first route), and
+trial e from M6 to M2 and M3 (24 and 4 at the end), rather than removing
+it. Trial g came closest but lost 36 ps of setup. The paths behind that
+loss were not read.
 
-The 27 tracks left lie on 27 edges, all with free tracks. Fourteen are in
-one column at x 94.1 to 94.6 um, from y 35 to 63 um, where a VSS stripe on
-M5 has its stacks to the M2 rails, and six at x 236 to 240 um. Both are the
-outer edges of SRAM pairs, where the hot columns of layout-18 were. Removing
-them would take more horizontal room over the SRAM columns, a change to the
-floorplan, and the overflow stays open with this figure.
+The 27 tracks left lie on 27 edges, all with free tracks, 11 on M2, 2 on
+M3 and 14 on M6. Twenty are in two columns at the outer edges of the SRAM
+pairs of outputs 1 and 2, where the hot columns of layout-18 were. Fourteen
+of them lie at x 94.1 to 95.2 um, from y 35 to 63 um, over a VSS stripe on
+M5 (x 94.55 to 94.67 um in the routed database) with its stacks down to the
+M2 rails, and six at x 236.6 to 240 um, from y 30 to 48 um. Five more lie
+at x 97.5 to 98.6 um, the west edge of output 1's pair, one beside the SRAM
+and four in the north band, and one each at x 142.5 um and at x 277 um,
+the west edge of output 3's pair. Removing them would take more horizontal
+room over the SRAM columns, a change to the floorplan, and the overflow
+stays open with this figure.
 
 Flow
 ----
@@ -156,7 +165,9 @@ Sign-off
 --------
 
 The whole sign-off run of ``make signoff`` gave a verdict in every check
-outside the timing audit within 18 minutes:
+outside the timing audit within 18 minutes. Goals and record, which a
+whole run judges at its end, had none, since the run was ended in the audit
+(Timing audit, below).
 
 .. code-block:: text
 
@@ -221,9 +232,10 @@ router violations            0
 .. code-block:: text
 
    PASS  goals        2 of 2 items passed, 0 s
-   figures: bench_sustained_pct=100 synth_cells=44613 logic_cells=44376 die_area_um2=23649
-      core_area_um2=21918 placed_cells=61593 cell_area_um2=8901.2 utilisation_pct=49.622
-      wire_length_um=8.2761e+05 power_mw=78.202 ir_drop_pct=1.8624 setup_slack_ns=0.040108
+   N/A   record       10 figures were written to runs/signoff.csv, not compared
+   figures: bench_sustained_pct=100 ... synth_cells=44613 logic_cells=44376 ... die_area_um2=23649
+      ... core_area_um2=21918 ... placed_cells=61593 cell_area_um2=8901.2 ... utilisation_pct=49.622
+      wire_length_um=8.2761e+05 ... power_mw=78.202 ... ir_drop_pct=1.8624 ... setup_slack_ns=0.040108
       hold_slack_ns=0.006398
 
 Timing audit
@@ -236,6 +248,20 @@ at 15:39, and the three together ran out of the machine's 47 GB. The kernel
 ended the release run at 15:44 and the whole run at 15:46, so neither
 printed a verdict, and the audit processes left behind were then ended.
 The record run finished, with its routing error.
+
+An early run on the final DEF (``signoff run signoff/marsala_xbar.toml
+--early .../6_final.def``), which times with ideal clocks and no
+parasitics, passed the three audit checks that it judges:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 250 s
+   PASS  constrained  19 of 19 items passed, 250 s
+   PASS  sdc          21 of 21 items passed, 254 s
+   figures: timed_endpoints=44955 exceptions=8 excepted_endpoints=4 max_delays_ns=1
+
+The project's clock tree check stands in for the clocks check, except for
+the port budgets with propagated clocks, as on layout-18.
 
 The release run was then started again alone, at 16:06, on the same
 layout and commit. Release 1.0 is declared on this layout with the open

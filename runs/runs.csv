@@ -51,6 +51,7 @@ layout-18,route,39.4,0.0,5.7,79,0,8856.7,layout18.rst,real
 layout-19-trial-a,grt-setup,17.7,,5.1,207,,,layout19.rst,real
 layout-19-trial-b,grt-setup,26.7,,-1.8,205,,,layout19.rst,real
 layout-19-trial-c,grt-setup,21.8,,-1.5,27,,,layout19.rst,real
+layout-19-trial-d,grt-setup,21.8,,-1.5,27,,,layout19.rst,real
 layout-19-trial-e,grt-setup,13.8,,-8.5,28,,,layout19.rst,real
 layout-19-trial-f,grt-setup,17.1,,5.0,89,,,layout19.rst,real
 layout-19-trial-g,grt-setup,-14.0,,-4.9,19,,,layout19.rst,real

@@ -17,25 +17,28 @@ unit between the pairs of outputs 1 and 2.
 ## State
 
 Release 1.0 is layout-19, built by `make signoff` from a clean checkout of
-commit 2cc12ed. It has the netlist, placement and clock tree of layout-18,
-and a global route that keeps the M4 margin inside the SRAM pairs and routes
-afresh after the setup repair, which took the overflow at the route that
-detailed routing follows from 244 to 27 tracks. The later commits up to this
+commit 2cc12ed. It starts from layout-18's synthesized netlist, placement
+and clock tree, and has a global route that keeps the M4 margin inside the
+SRAM pairs and routes afresh after the repairs, which took the overflow at
+the route that detailed routing follows from 244 to 27 tracks. The later commits up to this
 README change records, documents, the pending list and a comment in the
 sign-off configuration. The layout is clean: 0 router violations, DRC and
-LVS passing, and zero exceptions to the manufacturability rules. In that run all 22 checks that reached a verdict
+LVS passing, and zero exceptions to the manufacturability rules. In that run all 23 checks that reached a verdict
 passed, timing in both modes at every corner included, and three had
-nothing to judge. The four checks behind the timing audit had no verdict.
-Goals passed in a shorter run on the same layout (`runs/layout19.rst`). The
-project's own checks, the hand-off views and the pin order passed as well.
+nothing to judge. The four checks behind the timing audit had no verdict,
+and neither had goals and record, since the run was ended in the audit when
+the machine ran out of memory. Goals passed in a shorter run on the same
+layout, where record wrote its figures without a verdict
+(`runs/layout19.rst`). The project's own checks, the hand-off views and the
+pin order passed as well.
 
 The block is **not signed off**. These items stay open:
 
 | item | best figure | cause |
 |---|---|---|
-| sign-off sdc, constrained, exceptions | pass in an early run on the final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input, so a mode needs 7 to 8 hours with the machine to itself, and none of the whole runs on layouts 18 and 19 finished it. A search costs that much because the timer's clock reconvergence pessimism removal keeps a path record for every register in a pin's fan-in, 21.7 million in all (`runs/timing_audit.rst`) |
+| sign-off sdc, constrained, exceptions | pass in an early run on layout-19's final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input, so a mode needs 7 to 8 hours with the machine to itself, and none of the whole runs on layouts 18 and 19 finished it. A search costs that much because the timer's clock reconvergence pessimism removal keeps a path record for every register in a pin's fan-in, 21.7 million in all (`runs/timing_audit.rst`) |
 | sign-off clocks | on the final SPEF, insertion 328.7 ps and skew 54.7 ps at SS, clock-pin slew 35.1 ps at TT, port registers -8.0 to +21.9 ps from the mean at SS (`make check-clock-tree`) | the same audit |
-| global route overflow | 27 tracks over the adjusted capacity on 27 edges, all with free tracks, and 0 router violations | the mux groups' wires crowd over the outer edges of the SRAM pairs of outputs 1 and 2, where the SRAMs block M1 to M4 below their tops. Three changes aimed at it. Moving outputs 1 and 2 outward took the first route from 6,333 to 64 tracks (layout-15), the far chain registers on their output's side left 65, and the M4 margin in the SRAM pairs with a fresh route after the repair took the route that detailed routing follows from 244 to 27 (layout-19). The rest needs a floorplan change (`runs/layout19.rst`) |
+| global route overflow | 27 tracks over the adjusted capacity on 27 edges, all with free tracks, and 0 router violations | 20 of the 27 lie at the outer edges of the SRAM pairs of outputs 1 and 2, where the mux groups' wires crowd over the SRAM columns, which block M1 to M4 below the SRAM tops. Three changes aimed at it. Moving outputs 1 and 2 outward took the first route from 6,333 to 64 tracks (layout-15), the far chain registers on their output's side left 65, and the M4 margin in the SRAM pairs with a fresh route after the repair took the route that detailed routing follows from 244 to 27 (layout-19). The rest needs a floorplan change (`runs/layout19.rst`) |
 
 The four sign-off rows stand in `signoff/pending` with their reasons,
 beside a row of the project's own for the overflow, and `patience` is 8
@@ -103,7 +106,7 @@ The test command is `make ci`. `.ci/run` installs what it uses and calls it.
 The flow and the sign-off command each need about 8 cores. Two whole
 sign-off runs and a shorter one side by side ran out of the build machine's
 47 GB, so whole runs go one at a time. In the run of layout-19 the flow took
-6 minutes from a clean checkout to GDS, and every
+under 4 minutes from a clean checkout to the final layout, and every
 sign-off check outside the timing audit had its verdict 18 minutes after
 the command started. The audit itself takes over 7 hours a mode
 (`runs/layout18.rst`), so `--only` without sdc, constrained, exceptions and
