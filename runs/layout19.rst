@@ -264,5 +264,21 @@ The project's clock tree check stands in for the clocks check, except for
 the port budgets with propagated clocks, as on layout-18.
 
 The release run was then started again alone, at 16:06, on the same
-layout and commit. Release 1.0 is declared on this layout with the open
-items that the README lists.
+layout and commit. It passed every check outside the audit again, the last
+of them ir after 795 s, and set up the audit of both modes by 16:19. It
+was stopped at 18:36 in the first pass, with the rows below in the audit's
+tables, so it printed no verdict. At that rate a first pass takes about
+3 h 35 min in func and 3 h 55 min in shift, as on layout-18.
+
+=========================  ============  ============
+release run, audit at SS   func          shift
+=========================  ============  ============
+set up                     16:19         16:19
+first pass, ports done     about 3,200   about 2,940
+second pass, ports done    0             0
+stopped                    18:36         18:36
+=========================  ============  ============
+
+Ports done are half the table's ``before-`` rows, which a full first pass
+of layout-18 left at 10,157 for the 5,082 ports. Release 1.0 is declared on
+this layout with the open items that the README lists.

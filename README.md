@@ -20,17 +20,22 @@ Release 1.0 is layout-19, built by `make signoff` from a clean checkout of
 commit 2cc12ed. It starts from layout-18's synthesized netlist, placement
 and clock tree, and has a global route that keeps the M4 margin inside the
 SRAM pairs and routes afresh after the repairs, which took the overflow at
-the route that detailed routing follows from 244 to 27 tracks. The later commits up to this
-README change records, documents, the pending list and a comment in the
-sign-off configuration. The layout is clean: 0 router violations, DRC and
-LVS passing, and zero exceptions to the manufacturability rules. In that run all 23 checks that reached a verdict
-passed, timing in both modes at every corner included, and three had
-nothing to judge. The four checks behind the timing audit had no verdict,
-and neither had goals and record, since the run was ended in the audit when
-the machine ran out of memory. Goals passed in a shorter run on the same
-layout, where record wrote its figures without a verdict
-(`runs/layout19.rst`). The project's own checks, the hand-off views and the
-pin order passed as well.
+the route that detailed routing follows from 244 to 27 tracks. The later
+commits up to this README change records, documents, the pending list, a
+comment in the sign-off configuration and a script that counts route
+guides. The layout is clean: 0 router violations, DRC and LVS passing, and
+zero exceptions to the manufacturability rules.
+
+In that run all 23 checks that reached a verdict passed, timing in both
+modes at every corner included, and three had nothing to judge. The four
+checks behind the timing audit had no verdict, and neither had goals and
+record, since the run was ended in the audit when the machine ran out of
+memory. Goals passed in a shorter run on the same layout, where record
+wrote its figures without a verdict. `signoff run
+signoff/marsala_xbar.toml --release` on the same layout passed every check
+outside the audit again and was stopped in the audit's first pass, so it
+printed no verdict (`runs/layout19.rst`). The project's own checks, the
+hand-off views and the pin order passed as well.
 
 The block is **not signed off**. These items stay open:
 
