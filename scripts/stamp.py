@@ -51,12 +51,21 @@ def config_lines(path, take, leave):
     return [line for lines in chosen for line in lines]
 
 
+def checkout_path(path):
+    """Path from the checkout's root, so that a build moved to another checkout keeps its stamps"""
+    root = os.getcwd()
+    full = os.path.abspath(path)
+    if os.path.commonpath([root, full]) == root:
+        return os.path.relpath(full, root)
+    return path
+
+
 def manifest(args):
     lines = []
     for path in args.files:
         if not os.path.isfile(path):
             raise StampError(f"input {path} not found")
-        lines.append(f"file {file_hash(path)} {path}")
+        lines.append(f"file {file_hash(path)} {checkout_path(path)}")
     if args.config:
         text = config_lines(args.config, args.take, args.leave)
         digest = hashlib.sha256("\n".join(text).encode()).hexdigest()
