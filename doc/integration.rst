@@ -588,9 +588,10 @@ Open
 - The global route that detailed routing follows has 27 tracks over the
   adjusted capacity, 20 of them at the outer edges of the SRAM pairs of
   outputs 1 and 2, all on edges with free tracks. Detailed routing left no
-  violation. Removing the rest needs more horizontal room over the SRAM
-  columns, a floorplan change (Layout-19, the release layout, in the run
-  records).
+  violation. Most of these edges lie in gcells with a core M5 strap, whose
+  stacks to the rails take M4 tracks. Removing the rest needs more
+  horizontal room over the SRAM columns, a floorplan change (Layout-19, the
+  release layout, in the run records).
 - The SRAM timing rests on a typical-only view, so the figures named in
   Hand-off views are estimates, and the chip's merge must supply the SRAM's
   layout.

@@ -92,9 +92,31 @@ M5 (x 94.55 to 94.67 um in the routed database) with its stacks down to the
 M2 rails, and six at x 236.6 to 240 um, from y 30 to 48 um. Five more lie
 at x 97.5 to 98.6 um, the west edge of output 1's pair, one beside the SRAM
 and four in the north band, and one each at x 142.5 um and at x 277 um,
-the west edge of output 3's pair. Removing them would take more horizontal
-room over the SRAM columns, a change to the floorplan, and the overflow
-stays open with this figure.
+the west edge of output 3's pair.
+
+Most of these edges sit on the core's M5 straps. ``scripts/overflow_straps.py``
+reads the congestion report of the route that detailed routing follows and
+the M5 stripes of the final DEF, and finds an M5 strap in the gcell of 20 of
+the 27 edges, where the share of such gcells in the same rows would give 4.9.
+On layout-18 it found one at 182 of 205 edges, against 38.0::
+
+   scripts/overflow_straps.py .../reports/.../congestion_post_repair.rpt .../results/.../6_final.def
+
+Each strap joins the M2 rails through a stack at every rail, whose M3 and M4
+pads (0.104 by 0.024 um on M4) take horizontal M4 tracks in that gcell, and
+the stacks up to the M8 straps take M6 tracks where the two cross. Where
+the demand over the SRAM columns is near the capacity, the gcells with a
+strap tip over first.
+
+A fourth attempt put the stacks' M3 and M4 pads on the routing grid
+(``-ongrid {M3 M4}`` on the M2 to M5 connection). That raised the global
+route's capacity by 0.5% (3,526,593 to 3,545,314 tracks), but the changed grid
+also moved the placement and the clock tree, and the route that detailed
+routing follows still had 24 tracks over, with setup at -10.3 ps on the
+global route's wires and +23.5 ps after the ECO against +34.2. It was not
+taken. Removing the rest would take more horizontal room over the SRAM
+columns, a change to the floorplan, and the overflow stays open with the
+figure of 27 tracks.
 
 Flow
 ----
@@ -117,9 +139,31 @@ wire                                 827,611 um, 831,014 vias
 ===================================  =========================================
 
 Before the ECO, three endpoints were under 0 ps of hold. The ECO repairs
-to the margin that sign-off's own extraction needs, and that took 1,114
-hold buffers where layout-18 took 542. The paths behind the difference
-were not read.
+to a margin of 5 ps, which sign-off's own extraction needs, and that took
+1,114 hold buffers where layout-18 took 542. Each buffer drives an endpoint
+of its own, and 819 of them are the slices' ``beat_data`` registers behind
+the data inputs, most in slices 48 to 63, against 325 on layout-18.
+
+To see why, the route stage of both layouts was run again with a copy of
+``flow/eco.tcl`` that wrote every endpoint's hold slack after the ECO's
+first extraction and then stopped. Both reproduced their ECO's starting
+slacks (-1.57 and -1.80 ps). The repair does not stop at its margin. On
+layout-19 it buffered endpoints from -1.8 to +17.3 ps at FF, with a median
+of 13.8 ps, and which endpoints in that band it picks is the repair's own
+choice, not traced further. The fresh route after the repairs gave the
+slices' input paths shorter wires, so the ``beat_data`` inputs came to the
+ECO with less hold slack, and about twice as many endpoints lay in the band.
+
+==========================================  ==========  ==========
+before the ECO, flow's extraction           layout-18   layout-19
+==========================================  ==========  ==========
+endpoints under 5 ps of hold                2           3
+endpoints under 15 ps of hold               790         1,406
+median hold slack at ``beat_data`` D, ps    23.8        18.0
+hold buffers of the ECO                     542         1,114
+==========================================  ==========  ==========
+
+Setup stayed at +34.22 ps through the ECO on the flow's extraction.
 
 Project checks
 --------------

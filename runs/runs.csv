@@ -55,4 +55,5 @@ layout-19-trial-d,grt-setup,21.8,,-1.5,27,,,layout19.rst,real
 layout-19-trial-e,grt-setup,13.8,,-8.5,28,,,layout19.rst,real
 layout-19-trial-f,grt-setup,17.1,,5.0,89,,,layout19.rst,real
 layout-19-trial-g,grt-setup,-14.0,,-4.9,19,,,layout19.rst,real
+layout-19-trial-h,grt-setup,-10.3,,2.2,24,,,layout19.rst,real
 layout-19,route,40.1,0.0,6.4,27,0,8901.2,layout19.rst,real

@@ -43,7 +43,7 @@ The block is **not signed off**. These items stay open:
 |---|---|---|
 | sign-off sdc, constrained, exceptions | pass in an early run on layout-19's final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input, so a mode needs 7 to 8 hours with the machine to itself, and none of the whole runs on layouts 18 and 19 finished it. A search costs that much because the timer's clock reconvergence pessimism removal keeps a path record for every register in a pin's fan-in, 21.7 million in all (`runs/timing_audit.rst`) |
 | sign-off clocks | on the final SPEF, insertion 328.7 ps and skew 54.7 ps at SS, clock-pin slew 35.1 ps at TT, port registers -8.0 to +21.9 ps from the mean at SS (`make check-clock-tree`) | the same audit |
-| global route overflow | 27 tracks over the adjusted capacity on 27 edges, all with free tracks, and 0 router violations | 20 of the 27 lie at the outer edges of the SRAM pairs of outputs 1 and 2, where the mux groups' wires crowd over the SRAM columns, which block M1 to M4 below the SRAM tops. Three changes aimed at it. Moving outputs 1 and 2 outward took the first route from 6,333 to 64 tracks (layout-15), the far chain registers on their output's side left 65, and the M4 margin in the SRAM pairs with a fresh route after the repair took the route that detailed routing follows from 244 to 27 (layout-19). The rest needs a floorplan change (`runs/layout19.rst`) |
+| global route overflow | 27 tracks over the adjusted capacity on 27 edges, all with free tracks, and 0 router violations | 20 of the 27 lie at the outer edges of the SRAM pairs of outputs 1 and 2, where the mux groups' wires crowd over the SRAM columns, which block M1 to M4 below the SRAM tops. Three changes aimed at it. Moving outputs 1 and 2 outward took the first route from 6,333 to 64 tracks (layout-15), the far chain registers on their output's side left 65, and the M4 margin in the SRAM pairs with a fresh route after the repair took the route that detailed routing follows from 244 to 27 (layout-19). 20 of the 27 edges hold a core M5 strap, whose stacks to the M2 rails take M4 tracks, and a fourth attempt that put the stacks' pads on the routing grid left 24 tracks with 10 ps less setup and was not taken. The rest needs a floorplan change (`runs/layout19.rst`) |
 
 The four sign-off rows stand in `signoff/pending` with their reasons,
 beside a row of the project's own for the overflow, and `patience` is 8
