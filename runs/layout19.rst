@@ -326,3 +326,30 @@ stopped                    18:36         18:36
 Ports done are half the table's ``before-`` rows, which a full first pass
 of layout-18 left at 10,157 for the 5,082 ports. Release 1.0 is declared on
 this layout with the open items that the README lists.
+
+A whole run on the machine alone
+--------------------------------
+
+A fifth whole run, ``signoff run signoff/marsala_xbar.toml`` on layout-19's
+build from commit 2cc12ed and the configuration of commit 33def66, started
+at 19:07 with nothing else of weight on the machine. Its two audit
+processes were held to a core each from about 20:35, so that other work could
+not slow them. Every check outside the audit gave its verdict within
+668 s, the same 23 passes and 3 N/A as before, and the audit of both modes
+was set up by 19:18.
+
+=========================  ============  ============
+fifth run, audit at SS     func          shift
+=========================  ============  ============
+set up                     19:18         19:18
+first pass ended           about 22:45   about 23:05
+first pass                 3 h 27 min    3 h 47 min
+second pass at 23:12       2,274 rows    1,118 rows
+=========================  ============  ============
+
+The times come from the tables' row counts, read every 5 minutes. A full
+pass has 10,157 rows in func and 10,159 in shift. If the second passes take
+as long as the first, the audit ends at about 02:10 in func and 02:55 in
+shift, close to the 8 hours that a session on the build machine lasts. The
+run was still in the second pass when this record was written, so it has no
+verdict here.

@@ -35,7 +35,11 @@ wrote its figures without a verdict. `signoff run
 signoff/marsala_xbar.toml --release` on the same layout passed every check
 outside the audit again and was stopped in the audit's first pass, so it
 printed no verdict (`runs/layout19.rst`). The project's own checks, the
-hand-off views and the pin order passed as well.
+hand-off views and the pin order passed as well. A fifth whole run on
+layout-19, with the machine to itself, again passed every check outside the
+audit within 11 minutes. Its audit finished the first passes after 3 h 27 min
+in func and 3 h 47 min in shift and was still in the second pass when this
+README was written, so it has no verdict here.
 
 The block is **not signed off**. These items stay open:
 
