@@ -347,9 +347,10 @@ floorplan change made for CL-1.
        ended in the audit when the machine ran out of memory.
        Alone on the machine, the first passes took 3 h 28 min in func and
        3 h 53 min in shift, and 3 h 27 min and 3 h 47 min in a fifth whole
-       run, on layout-19, which was still in the second pass at landing.
-       ``patience`` is 8, and the four checks stay in ``signoff/pending``
-       with the measured time.
+       run, on layout-19, which ended with the session in the second passes.
+       At its rates the shift audit needs about 8 h 20 min, so ``patience``
+       is 10, and the four checks stay in ``signoff/pending`` with the
+       measured time.
      - Cost of the timing audit at SS on layout-13 (its sections Time per
        port and Where the time goes, on layout-18) and Layout-18, the first
        release layout, and Layout-19, the release layout (run records),

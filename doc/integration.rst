@@ -77,7 +77,7 @@ check outside the audit, and from the record run on the same layout.
      - pass
      - ``make views``
    * - timing audit (sdc, constrained, exceptions, clocks)
-     - not judged, since the audit needs over 7 hours a mode, but sdc,
+     - not judged, since the audit needs 7 to 8.5 hours a mode, but sdc,
        constrained and exceptions pass in an early run on the final DEF
      - sign-off
 
@@ -576,9 +576,9 @@ Open
 
 - The timing audit behind the sdc, constrained, exceptions and clocks checks
   did not end on layouts 18 and 19. It makes two passes over every port at
-  SS, 7 to 8 hours a mode, and no whole run has got through it (Layout-18,
-  the first release layout, and Layout-19, the release layout, in the run
-  records). A search from a port is slow
+  SS, 7 h 10 min in func and about 8 h 20 min in shift, and no whole run
+  has got through it (Layout-18, the first release layout, and Layout-19,
+  the release layout, in the run records). A search from a port is slow
   because the timer's clock reconvergence pessimism removal keeps a path
   record for every register in a pin's fan-in. Until a run ends, sign-off has not
   judged the port budgets with propagated clocks, the clock-pin slew or the

@@ -344,12 +344,20 @@ fifth run, audit at SS     func          shift
 set up                     19:18         19:18
 first pass ended           about 22:45   about 23:05
 first pass                 3 h 27 min    3 h 47 min
-second pass at 23:12       2,274 rows    1,118 rows
+second pass at 23:27       3,130 rows    1,825 rows
+second pass at 01:27       8,006 rows    6,212 rows
+second pass at 02:07       9,502 rows    7,486 rows
+rows per minute, last 40   37.4          31.9
+expected end               about 02:25   about 03:31
 =========================  ============  ============
 
 The times come from the tables' row counts, read every 5 minutes. A full
-pass has 10,157 rows in func and 10,159 in shift. If the second passes take
-as long as the first, the audit ends at about 02:10 in func and 02:55 in
-shift, close to the 8 hours that a session on the build machine lasts. The
-run was still in the second pass when this record was written, so it has no
-verdict here.
+pass has 10,157 rows in func and 10,159 in shift. The run was ended with
+the session at about 02:08, 7 hours after it started, so it has no verdict.
+The second passes ran slower than the first, and at the last 40 minutes'
+rates the shift audit would have ended at about 03:31, 8 h 19 min after its
+OpenROAD process started at 19:12. ``patience = 8`` gives that process
+8 hours, so even a run that nothing stopped would have ended in a time-out
+in shift. ``patience`` is now 10, which gives 10 hours, about 20% over the
+expected length. A whole run then needs about 8 h 25 min, longer than a
+session on the build machine.

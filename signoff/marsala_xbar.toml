@@ -1,9 +1,10 @@
 # Sign-off of the crossbar slice, flat, on ASAP7
 include = "signoff/marsala_xbar.limits.toml"
 design = "design.json"
-# The timing audit at SS needs over 7 hours a mode, in two passes over the
-# ports (Layout-18, the first release layout, in the run records)
-patience = 8
+# The timing audit at SS needs about 8 h 20 min in shift, in two passes over
+# the ports, past the 8 hours that 8 allows (Layout-19, the release layout,
+# in the run records)
+patience = 10
 
 [files]
 synth = "build/synth/marsala_xbar.v"

@@ -38,8 +38,9 @@ printed no verdict (`runs/layout19.rst`). The project's own checks, the
 hand-off views and the pin order passed as well. A fifth whole run on
 layout-19, with the machine to itself, again passed every check outside the
 audit within 11 minutes. Its audit finished the first passes after 3 h 27 min
-in func and 3 h 47 min in shift and was still in the second pass when this
-README was written, so it has no verdict here.
+in func and 3 h 47 min in shift, and the run ended with the session after
+7 hours, in the second passes, so it has no verdict. At its rates the shift
+audit needs about 8 h 20 min.
 
 The block is **not signed off**. These items stay open:
 
@@ -50,10 +51,10 @@ The block is **not signed off**. These items stay open:
 | global route overflow | 27 tracks over the adjusted capacity on 27 edges, all with free tracks, and 0 router violations | 20 of the 27 lie at the outer edges of the SRAM pairs of outputs 1 and 2, where the mux groups' wires crowd over the SRAM columns, which block M1 to M4 below the SRAM tops. Three changes aimed at it. Moving outputs 1 and 2 outward took the first route from 6,333 to 64 tracks (layout-15), the far chain registers on their output's side left 65, and the M4 margin in the SRAM pairs with a fresh route after the repair took the route that detailed routing follows from 244 to 27 (layout-19). 20 of the 27 edges hold a core M5 strap, whose stacks to the M2 rails take M4 tracks, and a fourth attempt that put the stacks' pads on the routing grid left 24 tracks with 10 ps less setup and was not taken. The rest needs a floorplan change (`runs/layout19.rst`) |
 
 The four sign-off rows stand in `signoff/pending` with their reasons,
-beside a row of the project's own for the overflow, and `patience` is 8
-(`runs/layout18.rst`). Runs on the build machine end within 8 hours, and a
-whole run needs about 8 hours for the audit alone, so the audit has not
-finished there.
+beside a row of the project's own for the overflow. `patience` is 10, since
+8 would have ended the shift audit before its end (`runs/layout19.rst`).
+Runs on the build machine end within 8 hours, and a whole run needs about
+8 h 25 min, so the audit has not finished there.
 
 ## Targets and results
 
