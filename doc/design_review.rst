@@ -86,8 +86,8 @@ Findings
      - medium
      - The project writes its own two-port model from the Liberty pin list
        and ties the write mask high. SRAM timing is marked as an estimate.
-     - ``test=workload`` on the RTL. The bench on the netlists is not run
-       yet.
+     - ``test=workload`` on the RTL, and sign-off gatesim on layout-19,
+       every run on the synthesized and the final netlist (22 of 22)
    * - DR-6
      - With the AND gating in the slices, 275 wires leave each 5 um strip for
        the middle band, 91% of its vertical tracks.
@@ -109,7 +109,8 @@ Findings
      - placed timing of layout-9 at SS, +51.0 ps with 25 to 30 gate levels
        and 250 to 390 um of wire, +4.2 ps after the trial tree. On extracted wires of layout-13 the
        whole sign-off measured +48.0 ps at SS, from ``u_sched.incoming_q``
-       to ``u_sched.mask_q`` (``runs/signoff_second.rst``).
+       to ``u_sched.mask_q`` (Second whole sign-off run, in the run
+       records).
    * - DR-8
      - Every sink is about 320 um of wire from the west pin, which gives 325
        to 375 ps of insertion against 350 ps. The default clock wire model
@@ -258,8 +259,8 @@ Second review
      - The SDC sets a 0 ps input minimum, and the hold buffers this needs
        are counted in the north band's area.
      - hold cells on input port paths, 8,365 on the trial tree of layout-9
-       against an allowance of 8,962. Hold at FF in sign-off timing is not
-       run yet.
+       and 9,284 on layout-19, against an allowance of 8,962. Sign-off hold
+       on layout-19 is +6.4 ps worst, at FF in shift.
 
 Layout
 ------
@@ -286,9 +287,9 @@ Layout
        (``near_partial_q``), 525 flip-flops, so no chain path crosses more
        than four mux groups. The earliest egress moves from 10 to 11 cycles
        after the grant, and ``CREDIT_LAG`` stays.
-     - placed timing of layout-9 (every path meets), every bench run. The
-       reference model still checks an earliest egress of 10 cycles, not 11.
-       Setup met at every corner on extracted wires of layout-13.
+     - placed timing of layout-9 (every path meets), every bench run, with
+       the reference model's earliest egress at 11 cycles. Setup met at
+       every corner on extracted wires of layout-13 and layout-19.
    * - LY-2
      - The global route of layout-9 overflows on 43,633 tracks, nearly all
        on M2, M4 and M6, and 82% of it over the columns of outputs 0, 1 and
@@ -296,8 +297,12 @@ Layout
        crossing an SRAM column east or west has only M6, of which a quarter
        is reserved. The plan's cut count took M4 over the full height.
      - high
-     - Open. The routing work on layout-9 is in progress.
-     - the global route of layout-9 and every later one
+     - The outputs' SRAM pairs moved outward and M4 keeps its margin only
+       inside the pairs (CL-1). The route that detailed routing follows
+       has 27 tracks over the adjusted capacity on layout-19, all on edges
+       with free tracks, and stays open.
+     - the global route of layout-9 and every later one, and layout-19
+       (0 router violations)
 
 Closure review
 --------------
@@ -334,20 +339,20 @@ floorplan change made for CL-1.
      - The timing audit behind the sdc, constrained, exceptions and clocks
        checks did not end within 180 minutes in either mode.
      - high
-     - A search from one input costs 2.9 to 3.2 s at SS, about the same for
-       every input, because the timer walks the path records at every
+     - A search from one input costs 2.3 to 3.5 s at SS in a whole run,
+       about the same for every input, because the timer walks the path records at every
        endpoint. Its clock reconvergence pessimism removal keeps a clock
        record for each register, which makes 21.7 million path records,
        and a search takes 0.08 s with the removal off. No input gates or
        selects the clock, and sign-off needs the removal, so nothing in the
        design or the SDC can be changed to shorten it. The audit makes two
-       passes over the ports, over 7 hours a mode, and every whole run of
+       passes over the ports, 7 to 8.5 hours a mode, and every whole run of
        layout-18 was stopped before the audit ended, since runs on the
        build machine end within 8 hours. The whole run of layout-19 was
        ended in the audit when the machine ran out of memory.
        Alone on the machine, the first passes took 3 h 28 min in func and
        3 h 53 min in shift, and 3 h 27 min and 3 h 47 min in a fifth whole
-       run, on layout-19, which ended with the session in the second passes.
+       run, on layout-19, which was stopped after 7 hours in the second passes.
        At its rates the shift audit needs about 8 h 20 min, so ``patience``
        is 10, and the four checks stay in ``signoff/pending`` with the
        measured time.
@@ -421,8 +426,12 @@ floorplan change made for CL-1.
      - medium
      - The interface specification states the full counter's outcome, and
        ``test=errors`` drives request streams on every pair. ``test=testmode``
-       checks ready in test mode. For the clock-gate enable stuck at 1 and
-       two others, the bench plan says why no pin shows the change.
+       checks ready in test mode. For the clock-gate enable stuck at 1, the
+       one behaviour of an idle output that the specification names,
+       credits kept while idle, is tested by ``test=backpressure``. The
+       gate's other effect is power alone, and sign-off's bench may not
+       reach inside the design. For it and two others, the bench plan says
+       why no pin shows the change.
      - sign-off mutants, 28 of 30 and 19 of 20 caught (plan, section
        Verification, Mutants)
    * - CL-11

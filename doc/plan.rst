@@ -1049,8 +1049,9 @@ allowance. The band is 335.5 x 16 = 5,368 um2. Its 4,738 port registers take
 about 1,870 um2 as padded scan flops, the rest of the slices about 900 um2,
 and the hold buffers bring it to about 62%, against 46% for the whole
 outline. The band is therefore the first place to look in the placement
-density map. Hold at FF was repaired on the trial tree but not reported, and
-hold in sign-off timing has not been run.
+density map. Hold at FF was repaired on the trial tree but not reported.
+Sign-off hold on layout-19 is +10.4 ps in func and +6.4 ps in shift, both
+at FF.
 
 Ingress credits
 ~~~~~~~~~~~~~~~
@@ -1124,7 +1125,9 @@ Planned and measured
        54.7 ps at SS on extracted wires (layout-19)
    * - hold cells on input port paths
      - up to 8,962
-     - 8,365 (layout-9 trial tree)
+     - 8,365 (layout-9 trial tree), and 9,284 of 11,070 hold cells on
+       layout-19, 3.6% over, with the hold ECO's 1,114 included
+       (``scripts/port_hold_cells.py`` on the final netlist)
    * - global route overflow
      - none
      - 43,633 tracks (layout-9), and on layout-19 27 tracks over the

@@ -111,7 +111,7 @@ All on the same placement, CTS stage with its repair:
 trial                                        hold cells   setup ps    hold ps
 ===========================================  ===========  ==========  ==========
 flow's tree (layout-14)                      9,882        +51.1       +11.3
-trunk with half and branch levels, LVT       insertion 375 ps at SS (estimate), not repaired
+trunk with half and branch levels, LVT       n/a          n/a         n/a
 port taps on one spine, 15 ps lead           8,962        +39.7       +9.4
 same, 20 ps lead                             9,434        +39.9       +9.3
 same, ``HOLD_CELLS = HB4xp67*``              9,268        +14.5       +9.3
@@ -119,7 +119,8 @@ same, ``HOLD_CELLS = HB[34]xp67*``           11,033       +14.5       -47.7
 port leaves below balanced port branches     9,623        +38.9       +9.1
 ===========================================  ===========  ==========  ==========
 
-The single spine of the third trial read well at placement, but on the
+The trunk with half and branch levels estimated 375 ps of insertion at SS
+and was not taken to repair. The single spine of the third trial read well at placement, but on the
 global route's wires its far taps arrived 60 ps late, so the port branches
 replaced it. Narrowing the hold cells to the longer delay cells gave more
 cells, not one a bit: the largest, ``HB4xp67``, gives about 35 ps at FF,

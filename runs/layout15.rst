@@ -24,14 +24,14 @@ pairs. That band is where mux groups 3 and 4 and their chain registers
 belong. Labelling each cell with the unit that its named neighbours belong
 to showed that logic moved out of its groups:
 
-=================================  ==============  =====================
-cells of layout-14 at global route  home x (um)     placed x, median (um)
-=================================  ==============  =====================
-group 3 far chain registers         124 to 165      95
-group 4 far chain registers         165 to 206      238
-slice 39 and its mux logic          206             232
-slice 30 and its mux logic          163             206
-=================================  ==============  =====================
+==================================  ===========  =====================
+cells of layout-14 at global route  home x (um)  placed x, median (um)
+==================================  ===========  =====================
+group 3 far chain registers         124 to 165                      95
+group 4 far chain registers         165 to 206                     238
+slice 39 and its mux logic                  206                    232
+slice 30 and its mux logic                  163                    206
+==================================  ===========  =====================
 
 Group 4 registers the far part of outputs 0 and 1, which lie west, but its
 registers sat in the east half of the chain register strip, and group 3's

@@ -2,10 +2,9 @@ Layout-18, the first release layout
 ===================================
 
 Layout-18 is the layout that ``make signoff`` built from a clean checkout
-of commit dbcff4d, with ``FLOW_CORES=8``. Its inputs are those of layout-17
-(frozen RTL, the floorplan with the spread outputs, port buffers, the SRAM
-grid with its M8 straps moved, the hold ECO with padding, and the flow's
-clock tree). A second build in another work tree gave the same
+of commit dbcff4d, with ``FLOW_CORES=8``. Its inputs are the frozen RTL,
+the floorplan with the spread outputs, port buffers, the SRAM grid with its
+M8 straps moved, the hold ECO with padding, and the flow's clock tree. A second build in another work tree gave the same
 ``6_final.def`` and ``6_final.v`` byte for byte, so the flow repeats at a
 pinned thread count. Only the GDS differs, in its time stamps. Layout-19,
 with a changed global route, replaced it as the release layout.

@@ -352,12 +352,12 @@ expected end               about 02:25   about 03:31
 =========================  ============  ============
 
 The times come from the tables' row counts, read every 5 minutes. A full
-pass has 10,157 rows in func and 10,159 in shift. The run was ended with
-the session at about 02:08, 7 hours after it started, so it has no verdict.
+pass has 10,157 rows in func and 10,159 in shift. The run was stopped
+at about 02:08, 7 hours after it started, so it has no verdict.
 The second passes ran slower than the first, and at the last 40 minutes'
 rates the shift audit would have ended at about 03:31, 8 h 19 min after its
 OpenROAD process started at 19:12. ``patience = 8`` gives that process
 8 hours, so even a run that nothing stopped would have ended in a time-out
 in shift. ``patience`` is now 10, which gives 10 hours, about 20% over the
 expected length. A whole run then needs about 8 h 25 min, longer than a
-session on the build machine.
+run on the build machine may last.

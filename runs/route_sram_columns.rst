@@ -21,17 +21,17 @@ of it over the columns below the SRAM tops, where only M6 runs east and
 west. The nets with pins on both sides of a column below its top were
 mostly these:
 
-=================================================  =====
+===================================================  ====
 nets across an SRAM column below its top (layout-9)  nets
-=================================================  =====
-scan links, one strip of flops per chain            511
-slice and mux group gates in the south band         431
-hold buffers                                        223
-management unit and its repair buffers              266
-output units to their egress pins and SRAMs         431
-scheduling unit and its repair buffers               68
-scan enable tree                                     32
-=================================================  =====
+===================================================  ====
+scan links, one strip of flops per chain              511
+slice and mux group gates in the south band           431
+hold buffers                                          223
+management unit and its repair buffers                266
+output units to their egress pins and SRAMs           431
+scheduling unit and its repair buffers                 68
+scan enable tree                                       32
+===================================================  ====
 
 The management unit had no region. The placer had put 3,319 of its 3,499
 cells into the south band, in two groups 140 um apart, between the SRAM

@@ -2,7 +2,8 @@ First whole sign-off run
 ========================
 
 The whole sign-off ran once on the first routed layout of the slice,
-layout-13 of ``route_sram_columns.rst``, in both modes and at every corner
+layout-13 (East-west wiring across the SRAM columns, and the first route,
+in the run records), in both modes and at every corner
 (``signoff run signoff/marsala_xbar.toml``). Its DEF and GDS come from a
 detailed route that stopped with 5,252 violations and 21 open nets, so the
 layout checks show the router's leftovers. The lines below are taken from

@@ -2,7 +2,8 @@ Second whole sign-off run, to its verdict
 =========================================
 
 The whole sign-off ran a second time on the first routed layout, layout-13
-of ``route_sram_columns.rst``, in both modes and at every corner, with
+(East-west wiring across the SRAM columns, and the first route, in the run
+records), in both modes and at every corner, with
 ``signoff run signoff/marsala_xbar.toml -j 8 --record``. It used the RTL and
 configuration of commit 53f9923, so the reset bypass of the RTL freeze is
 not in it. This time the run went to its end, after 190 minutes, and
@@ -30,8 +31,8 @@ The audit goes through the ports one at a time. It had covered 4,147 of
 the 5,082 ports in functional mode and 3,796 in shift mode, about 2.5 s a
 port. The audit's table is written in 4 KB blocks, so the port named last
 in it, ``ing_data[569]`` in functional mode, was no stall. Neither is the
-clock mux a cause. ``timing_audit.rst`` measured about 3 s for the search
-from each input, with or without the reference pin, which puts the whole
+clock mux a cause. The record Cost of the timing audit at SS on layout-13
+measured about 3 s for the search from each input, with or without the reference pin, which puts the whole
 audit at about 250 minutes. The four checks stay open in ``signoff/pending``.
 
 Other results

@@ -4,8 +4,8 @@ Cost of the timing audit at SS on layout-13
 The slice has 4,522 inputs and 560 outputs. Sign-off's timing audit goes
 through them one at a time in one OpenROAD run per mode at SS, and
 four checks (sdc, constrained, exceptions and clocks) wait on it. In the
-second whole sign-off run (``signoff_second.rst``) both audits were
-stopped at the time-out::
+second whole sign-off run (Second whole sign-off run, to its verdict, in
+the run records) both audits were stopped at the time-out::
 
    ERROR sdc   error run: openroad had not finished after 180 minutes (patience = 3 triples
                every time-out); see .../timing/func/SS/audit.log
@@ -121,7 +121,7 @@ per port                   2.51        2.73
 per input                  2.87        3.17
 =========================  ==========  ==========
 
-The first whole run (``signoff_first.rst``), stopped after 43 minutes, had
+The first whole run (First whole sign-off run), stopped after 43 minutes, had
 covered 600 inputs of func in 1,670 s since its setup, 2.8 s each.
 
 Estimate and proposal
@@ -196,7 +196,7 @@ search to an output, max         0.007 s       0.002 s
 ===============================  ============  ============
 
 With the removal on, the timer keeps one clock record for each register
-clock pin in each of the two analyses (2 x 10,691, plus the six of the
+and SRAM clock pin in each of the two analyses (2 x 10,691, plus the six of the
 clock itself), so that it can find the common point of the launch and
 capture clocks later. A path record then exists for every register in a
 pin's fan-in, which in this crossbar gives 22 times as many records as

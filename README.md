@@ -21,10 +21,13 @@ commit 2cc12ed. It starts from layout-18's synthesized netlist, placement
 and clock tree, and has a global route that keeps the M4 margin inside the
 SRAM pairs and routes afresh after the repairs, which took the overflow at
 the route that detailed routing follows from 244 to 27 tracks. The later
-commits up to this README change records, documents, the pending list, a
-comment in the sign-off configuration and a script that counts route
-guides. The layout is clean: 0 router violations, DRC and LVS passing, and
-zero exceptions to the manufacturability rules.
+commits change records, documents and the pending list, raise the sign-off
+configuration's `patience` from 8 to 10, add three scripts that only read a
+layout, and make the stage stamps record their inputs by path inside the
+checkout. None of them changes the layout, and a rebuild from synthesis
+with the new stamps gave the same `6_final.def` byte for byte. The layout
+has 0 router violations, passes DRC and LVS, and has no exception to the
+manufacturability rules.
 
 In that run all 23 checks that reached a verdict passed, timing in both
 modes at every corner included, and three had nothing to judge. The four
@@ -34,34 +37,37 @@ memory. Goals passed in a shorter run on the same layout, where record
 wrote its figures without a verdict. `signoff run
 signoff/marsala_xbar.toml --release` on the same layout passed every check
 outside the audit again and was stopped in the audit's first pass, so it
-printed no verdict (`runs/layout19.rst`). The project's own checks, the
+printed no verdict (Layout-19, the release layout, in the run records).
+The project's own checks, the
 hand-off views and the pin order passed as well. A fifth whole run on
 layout-19, with the machine to itself, again passed every check outside the
 audit within 11 minutes. Its audit finished the first passes after 3 h 27 min
-in func and 3 h 47 min in shift, and the run ended with the session after
-7 hours, in the second passes, so it has no verdict. At its rates the shift
+in func and 3 h 47 min in shift, and the run was stopped after 7 hours,
+in the second passes, so it has no verdict. At its rates the shift
 audit needs about 8 h 20 min.
 
 The block is **not signed off**. These items stay open:
 
 | item | best figure | cause |
 |---|---|---|
-| sign-off sdc, constrained, exceptions | pass in an early run on layout-19's final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input, so a mode needs 7 to 8 hours with the machine to itself, and none of the whole runs on layouts 18 and 19 finished it. A search costs that much because the timer's clock reconvergence pessimism removal keeps a path record for every register in a pin's fan-in, 21.7 million in all (`runs/timing_audit.rst`) |
+| sign-off sdc, constrained, exceptions | pass in an early run on layout-19's final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input, so a mode needs 7 h 10 min in func and about 8 h 20 min in shift with the machine to itself, and none of the whole runs on layouts 18 and 19 finished it. A search costs that much because the timer's clock reconvergence pessimism removal keeps a path record for every register in a pin's fan-in, 21.7 million in all (Cost of the timing audit at SS on layout-13, in the run records) |
 | sign-off clocks | on the final SPEF, insertion 328.7 ps and skew 54.7 ps at SS, clock-pin slew 35.1 ps at TT, port registers -8.0 to +21.9 ps from the mean at SS (`make check-clock-tree`) | the same audit |
-| global route overflow | 27 tracks over the adjusted capacity on 27 edges, all with free tracks, and 0 router violations | 20 of the 27 lie at the outer edges of the SRAM pairs of outputs 1 and 2, where the mux groups' wires crowd over the SRAM columns, which block M1 to M4 below the SRAM tops. Three changes aimed at it. Moving outputs 1 and 2 outward took the first route from 6,333 to 64 tracks (layout-15), the far chain registers on their output's side left 65, and the M4 margin in the SRAM pairs with a fresh route after the repair took the route that detailed routing follows from 244 to 27 (layout-19). 20 of the 27 edges hold a core M5 strap, whose stacks to the M2 rails take M4 tracks, and a fourth attempt that put the stacks' pads on the routing grid left 24 tracks with 10 ps less setup and was not taken. The rest needs a floorplan change (`runs/layout19.rst`) |
+| global route overflow | 27 tracks over the adjusted capacity on 27 edges, all with free tracks, and 0 router violations | 20 of the 27 lie at the outer edges of the SRAM pairs of outputs 1 and 2, where the mux groups' wires crowd over the SRAM columns, which block M1 to M4 below the SRAM tops. Moving outputs 1 and 2 outward took layout-14's first route from 6,333 to 64 tracks (layout-15). Against the 244 tracks left on layout-18, three attempts were made. The M4 margin inside the SRAM pairs alone with a fresh route after the repair left 27 and was taken (layout-19). Changed layer margins, more congestion rounds and a route not weighted by slack left 19 to 207, the best with 36 ps less setup. The stacks from the M5 straps to the M2 rails take M4 tracks in 20 of the 27 edges, and putting their pads on the routing grid left 24 tracks with 10 ps less setup. The rest needs a floorplan change (Layout-19, the release layout, in the run records) |
 
 The four sign-off rows stand in `signoff/pending` with their reasons,
 beside a row of the project's own for the overflow. `patience` is 10, since
-8 would have ended the shift audit before its end (`runs/layout19.rst`).
+8 would have ended the shift audit before its end (Layout-19, the release
+layout, in the run records).
 Runs on the build machine end within 8 hours, and a whole run needs about
 8 h 25 min, so the audit has not finished there.
 
 ## Targets and results
 
 Every figure below is of layout-19, which `make signoff` built from a clean
-checkout of commit 2cc12ed (run record `runs/layout19.rst`). Sign-off
+checkout of commit 2cc12ed (Layout-19, the release layout, in the run
+records). Sign-off
 figures come from that run and from the `--record` run on the same layout
-and commit (`runs/signoff.csv`). SRAM timing and power rest on the
+and commit (the sign-off figures in the run records). SRAM timing and power rest on the
 kit's typical-only SRAM view and the specification's 2.5 mW per SRAM, so
 those figures are estimates.
 
@@ -75,7 +81,7 @@ those figures are estimates.
 | port budgets | the specification's delays | not judged with propagated clocks, since the audit did not end (see State), but sdc, constrained and exceptions pass early on the final DEF | sign-off sdc, constrained, exceptions |
 | port registers | within 30 ps of the mean arrival at every corner | -8.0 to +21.9 ps at SS, -6.8 to +20.5 at TT, -7.7 to +20.3 at FF, with no verdict from sign-off's clocks check | `make check-clock-tree` on the final SPEF |
 | clock-pin slew | 60 ps at TT | 35.1 ps at TT, 48.7 at SS, 27.8 at FF | `make check-clock-tree` on the final SPEF |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | pass, 511 port buffers | sign-off electrical |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | pass, 511 port buffers at ports that meet logic and one at each of the 64 scan ports | sign-off electrical |
 | starting utilization | 46% | 45.8% at the floorplan with padding, 49.6% routed | `make check-floorplan`, sign-off size |
 | outline | about 5:1, die at most 23,650 um2 | core 4.97:1, die 334.314 x 70.740 um (23,649.4 um2), goals pass | `make check-floorplan`, sign-off size figures |
 | SLVT share | 32% of cells or less | 2.70% (1,666 of 61,593) | `make check-vt-share` |
@@ -93,7 +99,7 @@ those figures are estimates.
 
 `OUTSTANDING` is 4, the value nearest the planned cell count. The placed
 count is above the estimate because the scheduling unit and the hold cells
-at the input ports are larger than planned (`doc/plan.rst`, Sizes and margins). The design
+at the input ports are larger than planned (the plan, section Sizes and margins). The design
 is neither padded nor cut.
 
 ## Using the repository
@@ -115,12 +121,13 @@ The test command is `make ci`. `.ci/run` installs what it uses and calls it.
 
 The flow and the sign-off command each need about 8 cores. Two whole
 sign-off runs and a shorter one side by side ran out of the build machine's
-47 GB, so whole runs go one at a time. In the run of layout-19 the flow took
-under 4 minutes from a clean checkout to the final layout, and every
-sign-off check outside the timing audit had its verdict 18 minutes after
-the command started. The audit itself takes over 7 hours a mode
-(`runs/layout18.rst`), so `--only` without sdc, constrained, exceptions and
-clocks is the practical run between layouts.
+47 GB, so whole runs go one at a time. A second build of layout-18 took
+6 minutes from synthesis to GDS, and in the run of layout-19 every sign-off
+check outside the timing audit had its verdict 18 minutes after the command
+started. The audit itself takes 7 to 8.5 hours a mode (Layout-18, the first
+release layout, and Layout-19, the release layout, in the run records), so
+`--only` without sdc, constrained, exceptions and clocks is the practical
+run between layouts.
 
 ## Tools
 
