@@ -122,8 +122,8 @@ Findings
      - ``make check-clock-tree-placed`` on the trial tree of layout-9, 239.2
        ps and 71.0 ps at SS, 258.1 ps and 77.9 ps with the functional SDC,
        148.1 ps and 41.3 ps at FF, each SRAM on its own ``BUFx12f``. On
-       extracted wires of layout-19, ``make check-clock-tree`` read 328.7 ps
-       and 54.7 ps at SS with the flow's tree (CL-5).
+       extracted wires of layout-19, ``make check-clock-tree`` read 328.9 ps
+       and 38.7 ps at SS with the flow's tree (CL-5).
    * - DR-9
      - A 50 ps input minimum counted from the ideal clock would need about
        120 ps of hold buffering on each of the 4,481 north input bits.
@@ -373,7 +373,7 @@ floorplan change made for CL-1.
    * - CL-4
      - About 8,400 hold cells on the input port paths in the north band.
      - medium
-     - A port lead on their own taps saved 420 to 920 hold cells at the
+     - A port lead on their own taps saved 259 to 920 hold cells at the
        tree but went with the built trunk, which missed its limits. Longer
        hold cells only gave more cells (``HB4xp67`` alone 9,268, ``HB3`` and
        ``HB4`` 11,033 with a miss of 47.7 ps), so ``HOLD_CELLS`` stays
@@ -414,8 +414,12 @@ floorplan change made for CL-1.
      - Flow stages restarted by file date.
      - medium
      - Each stage has a stamp of the sha256 of its inputs and settings,
-       rewritten only when they change (``scripts/stamp.py``).
-     - the stamp runs in the tools notes
+       rewritten only when they change (``scripts/stamp.py``), and names
+       each input by its path inside the checkout.
+     - Restarting stages by content (run records): new dates restart no
+       stage, a comment in the tool include restarts no synthesis, and a
+       changed SDC restarts synthesis and the layout, which came out the
+       same byte for byte
    * - CL-9
      - The pending row on the locked cell figure is not a miss.
      - low
