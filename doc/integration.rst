@@ -234,26 +234,31 @@ The tree is built by the flow from the ``clk`` pin through the clock mux.
 Clock nets above the last buffer level run on M6 and M7 only, and each SRAM
 has a clock driver of its own beside its pins. On layout-19 the tree met its
 limits at every corner, on the flow's extraction of the final layout
-(``make check-clock-tree``, without derating):
+(``make check-clock-tree``, without derating). The check drives ``clk``
+with a ``BUFx4_ASAP7_75t_L``, as the functional SDC drives every input, and
+holds ``test_mode``, ``scan_en`` and ``scan_clk`` at 0.
 
-======  ===========  ========  ==============  =================
-corner  insertion    skew      clock-pin slew  port registers
-======  ===========  ========  ==============  =================
-SS      328.7 ps     54.7 ps   48.7 ps         -8.0 to +21.9 ps
-TT      246.2 ps     43.8 ps   35.1 ps         -6.8 to +20.5 ps
-FF      200.6 ps     40.6 ps   27.8 ps         -7.7 to +20.3 ps
+======  ===========  ========  ==============  =================  ============
+corner  insertion    skew      clock-pin slew  port registers     register
+                                                                  mean
+======  ===========  ========  ==============  =================  ============
+SS      328.9 ps     38.7 ps   48.7 ps         -8.0 to +21.9 ps   299.4 ps
+TT      247.1 ps     32.9 ps   35.1 ps         -6.8 to +20.5 ps   221.7 ps
+FF      201.8 ps     33.6 ps   27.8 ps         -7.7 to +20.3 ps   178.1 ps
 limit   350 ps       80 ps     60 ps at TT     30 ps either way
-======  ===========  ========  ==============  =================
+======  ===========  ========  ==============  =================  ============
 
-The last column gives the clock arrival of the 4,982 registers that capture
-from an input or launch to an output, against the mean of all 10,683
-register clock pins. The worst slew is at an SRAM's write clock pin.
+The port register column gives the clock arrival of the 4,982 registers
+that capture from an input or launch to an output, against the mean of all
+10,683 register clock pins in the last column. The worst slew is at an
+SRAM's write clock pin, and the latest sinks are output 3's SRAMs.
 
 Every port budget counts from the mean clock arrival at the block's port
-registers, not from the ``clk`` pin. That arrival lies about one insertion
-delay after the pin, so the chip's tree must bring the neighbours' registers
-into line with it. The Liberty models carry the block's own arrival in their
-arcs from ``clk``.
+registers, not from the ``clk`` pin. That arrival is the register mean of
+the table, so the chip's tree must bring the neighbours' registers into
+line with the block's pin plus that mean. The first clock buffers sit about
+48 um in from the pin, so a weaker driver than a ``BUFx4`` adds to it. The
+Liberty models carry the block's own arrival in their arcs from ``clk``.
 
 Reset and ready
 ---------------

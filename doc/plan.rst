@@ -1118,11 +1118,11 @@ Planned and measured
    * - clock insertion
      - at most 350 ps (estimate 325 to 375 ps)
      - 239.2 ps, 258.1 ps with the functional SDC (layout-9 trial tree),
-       328.7 ps at SS on extracted wires (layout-19)
+       328.9 ps at SS on extracted wires (layout-19)
    * - clock skew
      - at most 80 ps
      - 71.0 ps, 77.9 ps with the functional SDC (layout-9 trial tree),
-       54.7 ps at SS on extracted wires (layout-19)
+       38.7 ps at SS on extracted wires (layout-19)
    * - hold cells on input port paths
      - up to 8,962
      - 8,365 (layout-9 trial tree), and 9,284 of 11,070 hold cells on

@@ -205,6 +205,46 @@ The clock tree figures are on the flow's SPEF of the final layout. The pin
 order that ``make pin-order`` wrote is the same as layout-18's, line for
 line, so ``doc/pin_order.csv`` stands.
 
+Clock tree check with the functional driver
+-------------------------------------------
+
+The clock tree check above timed ``clk`` from an ideal edge and left
+``scan_clk`` free. With ``scan_clk`` unknown the timer takes the clock mux's
+slowest conditional arc, about 20 ps later at SS than its arc with
+``scan_clk`` at 0, and an ideal edge misses the 48 um wire from the pin to
+the first buffers, where a ``BUFx4`` driver adds about 20 ps. The two nearly
+cancel at the latest sink but not at the reset synchronizer, which is
+clocked ahead of the mux and was the earliest sink, so skew read high. The
+check now drives ``clk`` with a ``BUFx4_ASAP7_75t_L`` and holds
+``scan_clk`` at 0, as the functional SDC does. On the same DEF and SPEF
+of layout-19 it gives::
+
+   insertion PASS ss: 328.9 ps (at most 350)
+   skew PASS ss: 38.7 ps (at most 80)
+   insertion PASS ff: 201.8 ps (at most 350)
+   skew PASS ff: 33.6 ps (at most 80)
+   insertion PASS tt: 247.1 ps (at most 350)
+   skew PASS tt: 32.9 ps (at most 80)
+   clock_slew PASS tt: 35.1 ps at g_output[2].u_output.u_sram_high.u_macro/wclk (at most 60)
+   port_offset PASS ss: 4982 port registers, -8.0 ps ... to +21.9 ps ... from the register mean of 299.4 ps (within 30)
+   port_offset PASS tt: 4982 port registers, -6.8 ps ... to +20.5 ps ... from the register mean of 221.7 ps (within 30)
+   port_offset PASS ff: 4982 port registers, -7.7 ps ... to +20.3 ps ... from the register mean of 178.1 ps (within 30)
+   CHECK clock_tree PASS
+
+=========================  ============  ============
+at SS, layout-19           before        after
+=========================  ============  ============
+insertion                  328.7 ps      328.9 ps
+skew                       54.7 ps       38.7 ps
+earliest sink              274.1 ps      290.1 ps
+reset synchronizer         274.1 ps      294.2 ps
+register mean              299.3 ps      299.4 ps
+=========================  ============  ============
+
+The earliest sink at SS is now ``u_sched.count_q[733]``, and the reset
+synchronizer stays the earliest at FF. The check's self-test passed its
+49 cases again.
+
 Sign-off
 --------
 

@@ -81,7 +81,11 @@ proc measure {corner} {
   } else {
     if {[llength [get_ports -quiet $clock_port]] == 0} { error "clock port $clock_port not found" }
     create_clock -name $clock_port -period [sta::time_sta_ui 1e-9] [get_ports $clock_port]
-    foreach port {test_mode scan_en} {
+    set_driving_cell -lib_cell [setting CLOCK_DRIVER BUFx4_ASAP7_75t_L] -pin Y [get_ports $clock_port]
+
+    # Functional constants, scan_clk included, since an unknown scan_clk
+    # makes the timer take the clock mux's slowest conditional arc
+    foreach port {test_mode scan_en scan_clk} {
       if {[llength [get_ports -quiet $port]] > 0} {
         set_case_analysis 0 [get_ports $port]
       }

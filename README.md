@@ -51,25 +51,26 @@ The block is **not signed off**. These items stay open:
 | item | best figure | cause |
 |---|---|---|
 | sign-off sdc, constrained, exceptions | pass in an early run on layout-19's final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input, so a mode needs 7 h 10 min in func and about 8 h 20 min in shift with the machine to itself, and none of the whole runs on layouts 18 and 19 finished it. A search costs that much because the timer's clock reconvergence pessimism removal keeps a path record for every register in a pin's fan-in, 21.7 million in all (Cost of the timing audit at SS on layout-13, in the run records) |
-| sign-off clocks | on the final SPEF, insertion 328.7 ps and skew 54.7 ps at SS, clock-pin slew 35.1 ps at TT, port registers -8.0 to +21.9 ps from the mean at SS (`make check-clock-tree`) | the same audit |
+| sign-off clocks | on the final SPEF, insertion 328.9 ps and skew 38.7 ps at SS, clock-pin slew 35.1 ps at TT, port registers -8.0 to +21.9 ps from the mean at SS (`make check-clock-tree`) | the same audit |
 | global route overflow | 27 tracks over the adjusted capacity on 27 edges, all with free tracks, and 0 router violations | 20 of the 27 lie at the outer edges of the SRAM pairs of outputs 1 and 2, where the mux groups' wires crowd over the SRAM columns, which block M1 to M4 below the SRAM tops. Moving outputs 1 and 2 outward took layout-14's first route from 6,333 to 64 tracks (layout-15). Against the 244 tracks left on layout-18, three attempts were made. The M4 margin inside the SRAM pairs alone with a fresh route after the repair left 27 and was taken (layout-19). Changed layer margins, more congestion rounds and a route not weighted by slack left 19 to 207, the best with 36 ps less setup. The stacks from the M5 straps to the M2 rails take M4 tracks in 20 of the 27 edges, and putting their pads on the routing grid left 24 tracks with 10 ps less setup. The rest needs a floorplan change (Layout-19, the release layout, in the run records) |
 
 The four sign-off rows stand in `signoff/pending` with their reasons,
 beside a row of the project's own for the overflow. `patience` is 10, since
 8 would have ended the shift audit before its end (Layout-19, the release
-layout, in the run records).
-Runs on the build machine end within 8 hours, and a whole run needs about
+layout, in the run records). Runs on the build machine end within 8 hours, and a whole run needs about
 8 h 25 min, so the audit has not finished there.
 
 ## Targets and results
 
 Every figure below is of layout-19, which `make signoff` built from a clean
 checkout of commit 2cc12ed (Layout-19, the release layout, in the run
-records). Sign-off
-figures come from that run and from the `--record` run on the same layout
-and commit (the sign-off figures in the run records). SRAM timing and power rest on the
-kit's typical-only SRAM view and the specification's 2.5 mW per SRAM, so
-those figures are estimates.
+records). Sign-off figures come from that run and from the `--record` run
+on the same layout and commit. The clock insertion and skew come from the
+clock tree check as corrected later to drive `clk` like the functional SDC,
+run on the same final SPEF (the same record, section Clock tree check with
+the functional driver). SRAM timing and power rest on the kit's
+typical-only SRAM view and the specification's 2.5 mW per SRAM, so those
+figures are estimates.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -85,8 +86,8 @@ those figures are estimates.
 | starting utilization | 46% | 45.8% at the floorplan with padding, 49.6% routed | `make check-floorplan`, sign-off size |
 | outline | about 5:1, die at most 23,650 um2 | core 4.97:1, die 334.314 x 70.740 um (23,649.4 um2), goals pass | `make check-floorplan`, sign-off size figures |
 | SLVT share | 32% of cells or less | 2.70% (1,666 of 61,593) | `make check-vt-share` |
-| clock insertion | 350 ps or less | 328.7 ps at SS, 246.2 at TT, 200.6 at FF | `make check-clock-tree` on the final SPEF |
-| clock skew | 80 ps or less | 54.7 ps at SS, 43.8 at TT, 40.6 at FF | `make check-clock-tree` on the final SPEF |
+| clock insertion | 350 ps or less | 328.9 ps at SS, 247.1 at TT, 201.8 at FF | `make check-clock-tree` on the final SPEF, with the check's functional driver |
+| clock skew | 80 ps or less | 38.7 ps at SS, 32.9 at TT, 33.6 at FF | `make check-clock-tree` on the final SPEF, with the check's functional driver |
 | static IR drop, 2.5 mW per SRAM | 3% per rail | 1.86% on VDD, 1.58% on VSS | sign-off ir |
 | scan chains | at most 600 flops | 32 chains, at most 334 flops, all shift | `make scanshift` |
 | clock nets above the last buffer level on M6 and M7 | 0 exceptions | 0 on 51 nets | `make check-rules` |
