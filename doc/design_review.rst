@@ -116,9 +116,10 @@ Findings
        to 375 ps of insertion against 350 ps. The default clock wire model
        would hide this.
      - medium
-     - The tree is estimated with the M6 and M7 wire values, built with
-       large trunk buffers and at most two leaf levels, with a driver per
-       SRAM, and measured on a trial tree before the outline is frozen.
+     - The tree is estimated with the M6 and M7 wire values and measured on
+       a trial tree before the outline is frozen, with a driver per SRAM.
+       The planned trunk missed both limits when it was built (CL-5), so
+       the flow's tree builder makes the tree.
      - ``make check-clock-tree-placed`` on the trial tree of layout-9, 239.2
        ps and 71.0 ps at SS, 258.1 ps and 77.9 ps with the functional SDC,
        148.1 ps and 41.3 ps at FF, each SRAM on its own ``BUFx12f``. On
@@ -309,7 +310,8 @@ Closure review
 
 The first full pass, routed and signed off once with misses, was reviewed
 for the causes of its misses. CL-11 is the independent review of the
-floorplan change made for CL-1.
+floorplan change made for CL-1, and CL-12 that of the change of clock plan
+made for CL-5.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +381,12 @@ floorplan change made for CL-1.
        ``HB4`` 11,033 with a miss of 47.7 ps), so ``HOLD_CELLS`` stays
        ``HB*xp67*``. The miss comes from the reference register and the
        derates on the whole latency, not from a late port register, which
-       sits 0.8 ps from the mean on the flow's tree. On the release layout
-       the 4,982 port registers lie -8.0 to +21.9 ps from the mean at SS.
+       sits 0.8 ps from the mean on the flow's tree. Routed, the flow's
+       tree of layout-14 took 11,208 hold cells against 9,874 for the
+       trunk with its port taps, 1,334 more. On the release layout the
+       4,982 port registers lie -8.0 to +21.9 ps from the mean at SS, and
+       9,284 hold cells sit on input port paths, 3.6% over the plan's
+       allowance of 8,962.
      - Planned clock tree on layout-14 (run records), trials and port
        register offsets at SS and FF, and ``make check-clock-tree`` on the
        release layout
@@ -450,3 +456,24 @@ floorplan change made for CL-1.
        (FLW-913). The plan gives the far part's two legs.
      - layout-16 and the release layout (``make check-floorplan``, with
        the case ``no_spread`` in the self-test)
+   * - CL-12
+     - Review of the CL-5 change. The reason judged one build of the trunk,
+       with unrepeated branch nets and two unfinished routes. The plan
+       still described the trunk and not the tree in use. Output 3's gated
+       subtree and SRAMs come 20 to 30 ps after the mean, with every SRAM
+       driver at the largest size. The clock tree check left ``scan_clk``
+       free and ``clk`` undriven, two errors of about 20 ps that cancel at
+       the latest sink. The hold cost of the kept tree and the mean arrival
+       that the chip must match were not given.
+     - medium
+     - The plan describes the tree in use first, with output 3 as its
+       first place to gain margin, and the trunk as a rejected option with
+       the limits of its trial. The check drives ``clk`` as the functional
+       SDC does and holds ``scan_clk`` at 0. CL-4 gives the routed hold
+       cost, and the integration notes give the register mean per corner.
+       Output 3's subtree is left as it is, since the tree meets its limits.
+       The trunk stays behind ``CLOCK_TRUNK`` so that its trial can be
+       repeated.
+     - plan, section Clock tree, and ``make check-clock-tree`` on
+       layout-19 (Layout-19, the release layout, section Clock tree check
+       with the functional driver)

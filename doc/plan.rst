@@ -835,57 +835,54 @@ path meets at placement (layout-9).
 Clock tree
 ~~~~~~~~~~
 
-The plan is an M6 trunk from the middle of the west edge to the centre of
-the block, feeding a balanced M6 and M7 tree to 16 taps, one over each group
-of four input slices and their part of the middle and south bands, with leaf
-trees at most two levels below a tap. Every sink is about 320 um of wire from
-the pin, so the 350 ps insertion has little margin (DR-8). The tree is
-estimated with the M6 and M7 wire values, not the platform's default clock
-wire, which would give about 250 ps for the wire alone.
+The clock comes from the flow's tree builder, run from the ``clk`` pin on
+the west edge through the clock mux. On layout-19 it has 413 buffers in up
+to 11 levels over 10,684 sinks, the first of them about 48 um in from the
+pin. The four output clock gates take their clock from the tree, each SRAM
+gets a driver of its own after it (below), and the nets above the leaf
+buffers are routed first on M6 and M7. Every sink is about 320 um of wire
+from the pin, so the 350 ps insertion has little margin (DR-8). On the
+extraction of layout-19 the tree meets its limits at every corner
+(``make check-clock-tree``, with ``clk`` driven as in the functional SDC
+and no derating):
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+======  ===========  ========  =============
+corner  insertion    skew      register mean
+======  ===========  ========  =============
+SS      328.9 ps     38.7 ps   299.4 ps
+TT      247.1 ps     32.9 ps   221.7 ps
+FF      201.8 ps     33.6 ps   178.1 ps
+======  ===========  ========  =============
 
-   * - part
-     - estimate at SS
-   * - 320 um of trunk and tree on M6 and M7 with large buffers
-     - 180 to 205 ps
-   * - leaf levels below a tap
-     - 105 to 130 ps
-   * - scan clock select
-     - about 40 ps
-   * - total, against 350 ps
-     - 325 to 375 ps
+Output 3 sets the margin. Its 452 gated registers average 319.7 ps at SS,
+20 ps behind the block's mean, its SRAMs are the latest sinks at up to
+328.9 ps, and its ``near_partial_q`` is the latest port register, +21.9 ps
+from the mean against the 30 ps that sign-off allows. Every SRAM driver
+came out at ``BUFx12f``, the largest size offered, and the SRAMs still
+arrive 5 to 10 ps after their own registers. A larger SRAM driver, or one
+fed a level higher, and a balanced gated subtree for output 3 are the first
+places to gain margin.
 
-The trunk and taps are built by script before the tree builder runs, when
-``CLOCK_TRUNK`` is 1. The clock mux moves next to the west clock pin, and a
-``BUFx24`` there drives the M6 trunk to the centre of the core. Two buffers
-at the centre split it: one feeds two half buffers, four branch buffers
-(one over each output unit) and the 16 column taps, and the other feeds the
-same pattern of port branches and port taps for the input port registers
-of the north band. The tree builder makes the leaf trees below the taps and
-below the four clock gates, which take their clock from the centre ahead of
-the branches. The port registers get one leaf level of their own, clusters
-of 32 neighbours, so that they are clocked about 15 ps ahead of the mean
-arrival (section Port hold below). The mux and every buffer above the
-leaves are SLVT, and the nets above the leaf buffers get a rule of double
-width and spacing on M6 and M7. The reset synchronizer takes ``clk`` ahead
-of the mux, so it gets a chain of buffers long enough to bring it to the
-mean arrival.
+The plan had an M6 trunk from the middle of the west edge to the centre of
+the block, a balanced M6 and M7 tree to 16 taps, one over each group of four
+input slices, leaf trees at most two levels below a tap, and port taps that
+clock the input port registers about 15 ps ahead of the mean. It was
+estimated at 325 to 375 ps of insertion at SS (180 to 205 ps for the trunk
+and tree with large buffers, 105 to 130 ps of leaf levels and about 40 ps
+for the scan clock select). The trunk is still in the flow, built by script
+when ``CLOCK_TRUNK`` is 1, so that its trial can be repeated.
 
-This tree is not used. On layout-14, built without the half buffers, it
-measured 369 ps of insertion and 85 ps of skew at SS on extracted wires (the
-router's timer, with the SDC's clock driver),
-against 327 ps and 35 ps for the flow's own tree on the same placement,
-because its branch inputs, up to 124 um from the centre, saw 134 to 222 ps
-of slew. With the half buffers it reached 430 ps on the global route's
-wires. The routed trunk wires on M6 and M7 are much longer and slower than
-the placement estimate, and the flow's tree, whose upper levels span less,
-meets both limits. The clock therefore comes from the flow's tree builder
-(``CLOCK_TRUNK = 0``), with the SRAM drivers below, and its nets above the
-leaf buffers are routed first on M6 and M7. The figures are in the run
-record Planned clock tree on layout-14.
+It was built once, on layout-14 without the half buffers, and measured
+369 ps of insertion and 85 ps of skew at SS on extracted wires (the router's
+timer, with the SDC's clock driver), against 327 ps and 35 ps for the flow's
+own tree on the same placement. Its branch nets ran up to 124 um from the
+centre with no repeater, so the branch inputs saw 134 to 222 ps of slew.
+With the half buffers it reached 430 ps on the global route's wires. Both
+routed layouts that were compared were unfinished, with 3,538 and 4,137
+router violations, so the comparison judges this build of the trunk and not
+a trunk with repeaters on its branches. Since the flow's tree meets both
+limits, the trunk was not built again. The figures are in the run record
+Planned clock tree on layout-14.
 
 Each SRAM clock pin is 25 fF, as much as about 50 flip-flops, so the SRAM
 clock pins are taken off the clock nets before the tree. After it each SRAM

@@ -23,8 +23,9 @@ SRAM pairs and routes afresh after the repairs, which took the overflow at
 the route that detailed routing follows from 244 to 27 tracks. The later
 commits change records, documents and the pending list, raise the sign-off
 configuration's `patience` from 8 to 10, add three scripts that only read a
-layout, and make the stage stamps record their inputs by path inside the
-checkout. None of them changes the layout, and a rebuild from synthesis
+layout, correct the clock tree check's clock driver, and make the stage
+stamps record their inputs by path inside the checkout. None of them
+changes the layout, and a rebuild from synthesis
 with the new stamps gave the same `6_final.def` byte for byte. The layout
 has 0 router violations, passes DRC and LVS, and has no exception to the
 manufacturability rules.
