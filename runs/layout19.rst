@@ -114,9 +114,22 @@ route's capacity by 0.5% (3,526,593 to 3,545,314 tracks), but the changed grid
 also moved the placement and the clock tree, and the route that detailed
 routing follows still had 24 tracks over, with setup at -10.3 ps on the
 global route's wires and +23.5 ps after the ECO against +34.2. It was not
-taken. Removing the rest would take more horizontal room over the SRAM
-columns, a change to the floorplan, and the overflow stays open with the
-figure of 27 tracks.
+taken.
+
+A fifth attempt moved the core's M5 straps east by four M7 periods
+(1.024 um, ``m5_center`` in ``flow/pdn.tcl``), the one shift by whole
+periods that takes every strap out of the gcells beside the 27 edges. It
+judged worse at the global route. The changed grid changed the
+routability-driven placement as well, and 47,400 of the 50,086 placed
+cells moved, by 4.8 um on average. The first route then had 348 tracks
+over, 280 of them in the columns of output 3's SRAM pair (x 270 to 290 um),
+and the route that detailed routing would follow had 105, with setup at
++13.1 ps and hold at -5.4 ps on the global route's wires. It was not taken.
+Both grid changes show that the placement follows any change to the grid,
+so a strap moved for one route's hot columns does not keep them. Removing
+the rest would take more horizontal room over the SRAM columns, a change
+to the floorplan, and the overflow stays open with the figure of 27
+tracks.
 
 Flow
 ----
