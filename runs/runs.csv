@@ -57,3 +57,4 @@ layout-19-trial-f,grt-setup,17.1,,5.0,89,,,layout19.rst,real,514a3c1
 layout-19-trial-g,grt-setup,-14.0,,-4.9,19,,,layout19.rst,real,514a3c1
 layout-19-trial-h,grt-setup,-10.3,,2.2,24,,,layout19.rst,real,fa5db52
 layout-19,route,40.1,0.0,6.4,27,0,8901.2,layout19.rst,real,514a3c1
+layout-19-trial-i,grt-setup,13.1,,-5.4,105,,,layout19.rst,real,395ef9c
