@@ -18,34 +18,32 @@ unit between the pairs of outputs 1 and 2.
 
 Release 1.0 is layout-19, built by `make signoff` from a clean checkout of
 commit 2cc12ed. It starts from layout-18's synthesized netlist, placement
-and clock tree, and has a global route that keeps the M4 margin inside the
-SRAM pairs and routes afresh after the repairs, which took the overflow at
-the route that detailed routing follows from 244 to 27 tracks. The later
-commits change records, documents and the pending list, raise the sign-off
-configuration's `patience` from 8 to 10, add three scripts that only read a
-layout, correct the clock tree check's clock driver, and make the stage
-stamps record their inputs by path inside the checkout. None of them
-changes the layout, and a rebuild from synthesis
-with the new stamps gave the same `6_final.def` byte for byte. The layout
-has 0 router violations, passes DRC and LVS, and has no exception to the
+and clock tree. Its global route keeps the M4 margin inside the SRAM pairs
+and routes afresh after the repairs, which took the overflow at the route
+that detailed routing follows from 244 to 27 tracks. The layout has 0
+router violations, passes DRC and LVS, and has no exception to the
 manufacturability rules.
 
-In that run all 23 checks that reached a verdict passed, timing in both
-modes at every corner included, and three had nothing to judge. The four
-checks behind the timing audit had no verdict, and neither had goals and
-record, since the run was ended in the audit when the machine ran out of
-memory. Goals passed in a shorter run on the same layout, where record
-wrote its figures without a verdict. `signoff run
-signoff/marsala_xbar.toml --release` on the same layout passed every check
-outside the audit again and was stopped in the audit's first pass, so it
-printed no verdict (Layout-19, the release layout, in the run records).
-The project's own checks, the
-hand-off views and the pin order passed as well. A fifth whole run on
-layout-19, with the machine to itself, again passed every check outside the
-audit within 11 minutes. Its audit finished the first passes after 3 h 27 min
-in func and 3 h 47 min in shift, and the run was stopped after 7 hours,
-in the second passes, so it has no verdict. At its rates the shift
-audit needs about 8 h 20 min.
+The later commits change records, documents and the pending list. They
+also raise the sign-off configuration's `patience` from 8 to 10, add three
+scripts that only read a layout, correct the clock tree check's clock
+driver, and make the stage stamps name their inputs by path inside the
+checkout. None of them changes the layout, and a rebuild from synthesis
+with the new stamps gave the same `6_final.def` byte for byte.
+
+In the release build's sign-off run, all 23 checks that reached a verdict
+passed, timing in both modes at every corner included, and three had
+nothing to judge. The four checks behind the timing audit had no verdict,
+nor had goals and record, since the run was ended in the audit when the
+machine ran out of memory. Goals passed in a shorter run on the same
+layout, where record wrote its figures without a verdict. The `--release`
+run on the same layout passed every check outside the audit again and was
+stopped in the audit's first pass. A fifth whole run, with the machine to
+itself, passed every check outside the audit within 11 minutes and was
+stopped after 7 hours in the audit's second passes. At its rates the shift
+audit needs about 8 h 20 min. None of these runs printed a verdict
+(Layout-19, the release layout, in the run records). The project's own
+checks, the hand-off views and the pin order passed.
 
 The block is **not signed off**. These items stay open:
 
@@ -53,13 +51,13 @@ The block is **not signed off**. These items stay open:
 |---|---|---|
 | sign-off sdc, constrained, exceptions | pass in an early run on layout-19's final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input, so a mode needs 7 h 10 min in func and about 8 h 20 min in shift with the machine to itself, and none of the whole runs on layouts 18 and 19 finished it. A search costs that much because the timer's clock reconvergence pessimism removal keeps a path record for every register in a pin's fan-in, 21.7 million in all (Cost of the timing audit at SS on layout-13, in the run records) |
 | sign-off clocks | on the final SPEF, insertion 328.9 ps and skew 38.7 ps at SS, clock-pin slew 35.1 ps at TT, port registers -8.0 to +21.9 ps from the mean at SS (`make check-clock-tree`) | the same audit |
-| global route overflow | 27 tracks over the adjusted capacity on 27 edges, all with free tracks, and 0 router violations | 20 of the 27 lie at the outer edges of the SRAM pairs of outputs 1 and 2, where the mux groups' wires crowd over the SRAM columns, which block M1 to M4 below the SRAM tops. Moving outputs 1 and 2 outward took layout-14's first route from 6,333 to 64 tracks (layout-15). Against the 244 tracks left on layout-18, three attempts were made. The M4 margin inside the SRAM pairs alone with a fresh route after the repair left 27 and was taken (layout-19). Changed layer margins, more congestion rounds and a route not weighted by slack left 19 to 207, the best with 36 ps less setup. The stacks from the M5 straps to the M2 rails take M4 tracks in 20 of the 27 edges, and putting their pads on the routing grid left 24 tracks with 10 ps less setup. Moving the straps out of those gcells re-drew the placement and left 105. The rest needs a floorplan change (Layout-19, the release layout, in the run records) |
+| global route overflow | 27 tracks over the adjusted capacity on 27 edges, all with free tracks, and 0 router violations | 20 of the 27 lie at the outer edges of the SRAM pairs of outputs 1 and 2, where the mux groups' wires crowd over the SRAM columns, which block M1 to M4 below the SRAM tops. Moving outputs 1 and 2 outward took layout-14's first route from 6,333 to 64 tracks (layout-15). Against the 244 tracks left on layout-18, four attempts were made. The M4 margin inside the SRAM pairs alone with a fresh route after the repair left 27 and was taken (layout-19). Changed layer margins, more congestion rounds and a route not weighted by slack left 19 to 207, the best with 36 ps less setup. The stacks from the M5 straps to the M2 rails take M4 tracks in 20 of the 27 edges, and putting their pads on the routing grid left 24 tracks with 10 ps less setup. Moving the straps out of those gcells re-drew the placement and left 105. The rest needs a floorplan change (Layout-19, the release layout, in the run records) |
 
 The four sign-off rows stand in `signoff/pending` with their reasons,
-beside a row of the project's own for the overflow. `patience` is 10, since
-8 would have ended the shift audit before its end (Layout-19, the release
-layout, in the run records). Runs on the build machine end within 8 hours, and a whole run needs about
-8 h 25 min, so the audit has not finished there.
+beside a row of the project's own for the overflow. `patience` is 10,
+since 8 would have ended the shift audit before its end. Runs on the build
+machine end within 8 hours, and a whole run needs about 8 h 25 min, so the
+audit has not finished there.
 
 ## Targets and results
 
@@ -101,8 +99,8 @@ figures are estimates.
 
 `OUTSTANDING` is 4, the value nearest the planned cell count. The placed
 count is above the estimate because the scheduling unit and the hold cells
-at the input ports are larger than planned (the plan, section Sizes and margins). The design
-is neither padded nor cut.
+at the input ports are larger than planned (the plan, section Sizes and
+margins). The design is neither padded nor cut.
 
 ## Using the repository
 
