@@ -298,8 +298,9 @@ Layout
        crossing an SRAM column east or west has only M6, of which a quarter
        is reserved. The plan's cut count took M4 over the full height.
      - high
-     - The outputs' SRAM pairs moved outward and M4 keeps its margin only
-       inside the pairs (CL-1). The route that detailed routing follows
+     - The SRAM pairs of outputs 1 and 2 moved outward, and M4 keeps its
+       margin only inside the pairs (CL-1). The route that detailed routing
+       follows
        has 27 tracks over the adjusted capacity on layout-19, all on edges
        with free tracks, and stays open.
      - the global route of layout-9 and every later one, and layout-19
@@ -348,7 +349,8 @@ made for CL-5.
        and a search takes 0.08 s with the removal off. No input gates or
        selects the clock, and sign-off needs the removal, so nothing in the
        design or the SDC can be changed to shorten it. The audit makes two
-       passes over the ports, 7 to 8.5 hours a mode, and every whole run of
+       passes over the ports, 7 h 10 min in func and about 8 h 20 min in
+       shift, and every whole run of
        layout-18 was stopped before the audit ended, since runs on the
        build machine end within 8 hours. The whole run of layout-19 was
        ended in the audit when the machine ran out of memory.
@@ -436,9 +438,9 @@ made for CL-5.
      - medium
      - The interface specification states the full counter's outcome, and
        ``test=errors`` drives request streams on every pair. ``test=testmode``
-       checks ready in test mode. For the clock-gate enable stuck at 1, the
-       one behaviour of an idle output that the specification names,
-       credits kept while idle, is tested by ``test=backpressure``. The
+       checks ready in test mode. For the clock-gate enable stuck at 1,
+       ``test=backpressure`` checks that an idle output keeps its credits,
+       the one idle behaviour that the specification names. The
        gate's other effect is power alone, and sign-off's bench may not
        reach inside the design. For it and two others, the bench plan says
        why no pin shows the change.
@@ -457,7 +459,7 @@ made for CL-5.
      - layout-16 and the release layout (``make check-floorplan``, with
        the case ``no_spread`` in the self-test)
    * - CL-12
-     - Review of the CL-5 change. The reason judged one build of the trunk,
+     - Review of the CL-5 change. The decision rested on one build of the trunk,
        with unrepeated branch nets and two unfinished routes. The plan
        still described the trunk and not the tree in use. Output 3's gated
        subtree and SRAMs come 20 to 30 ps after the mean, with every SRAM

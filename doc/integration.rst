@@ -77,7 +77,8 @@ check outside the audit, and from the record run on the same layout.
      - pass
      - ``make views``
    * - timing audit (sdc, constrained, exceptions, clocks)
-     - not judged, since the audit needs 7 to 8.5 hours a mode, but sdc,
+     - not judged, since the audit needs 7 h 10 min in func and about
+       8 h 20 min in shift, but sdc,
        constrained and exceptions pass in an early run on the final DEF
      - sign-off
 

@@ -859,7 +859,7 @@ Output 3 sets the margin. Its 452 gated registers average 319.7 ps at SS,
 328.9 ps, and its ``near_partial_q`` is the latest port register, +21.9 ps
 from the mean against the 30 ps that sign-off allows. Every SRAM driver
 came out at ``BUFx12f``, the largest size offered, and the SRAMs still
-arrive 5 to 10 ps after their own registers. A larger SRAM driver, or one
+arrive 2 to 9 ps after their own registers on the final SPEF at SS. A larger SRAM driver, or one
 fed a level higher, and a balanced gated subtree for output 3 are the first
 places to gain margin.
 
@@ -872,8 +872,8 @@ and tree with large buffers, 105 to 130 ps of leaf levels and about 40 ps
 for the scan clock select). The trunk is still in the flow, built by script
 when ``CLOCK_TRUNK`` is 1, so that its trial can be repeated.
 
-It was built once, on layout-14 without the half buffers, and measured
-369 ps of insertion and 85 ps of skew at SS on extracted wires (the router's
+Its first build, on layout-14 without the half buffers, was routed and
+measured 369 ps of insertion and 85 ps of skew at SS on extracted wires (the router's
 timer, with the SDC's clock driver), against 327 ps and 35 ps for the flow's
 own tree on the same placement. Its branch nets ran up to 124 um from the
 centre with no repeater, so the branch inputs saw 134 to 222 ps of slew.

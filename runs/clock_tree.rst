@@ -119,8 +119,8 @@ same, ``HOLD_CELLS = HB[34]xp67*``           11,033       +14.5       -47.7
 port leaves below balanced port branches     9,623        +38.9       +9.1
 ===========================================  ===========  ==========  ==========
 
-The trunk with half and branch levels estimated 375 ps of insertion at SS
-and was not taken to repair. The single spine of the third trial read well at placement, but on the
+The trunk with half and branch levels was estimated at 375 ps of insertion
+at SS and was not repaired. The single spine of the third trial read well at placement, but on the
 global route's wires its far taps arrived 60 ps late, so the port branches
 replaced it. Narrowing the hold cells to the longer delay cells gave more
 cells, not one a bit: the largest, ``HB4xp67``, gives about 35 ps at FF,

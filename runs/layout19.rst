@@ -108,7 +108,7 @@ the stacks up to the M8 straps take M6 tracks where the two cross. Where
 the demand over the SRAM columns is near the capacity, the gcells with a
 strap tip over first.
 
-A fourth attempt put the stacks' M3 and M4 pads on the routing grid
+Another attempt put the stacks' M3 and M4 pads on the routing grid
 (``-ongrid {M3 M4}`` on the M2 to M5 connection). That raised the global
 route's capacity by 0.5% (3,526,593 to 3,545,314 tracks), but the changed grid
 also moved the placement and the clock tree, and the route that detailed
@@ -116,10 +116,10 @@ routing follows still had 24 tracks over, with setup at -10.3 ps on the
 global route's wires and +23.5 ps after the ECO against +34.2. It was not
 taken.
 
-A fifth attempt moved the core's M5 straps east by four M7 periods
+A further attempt moved the core's M5 straps east by four M7 periods
 (1.024 um, ``m5_center`` in ``flow/pdn.tcl``), the one shift by whole
 periods that takes every strap out of the gcells beside the 27 edges. It
-judged worse at the global route. The changed grid changed the
+did worse at the global route. The changed grid changed the
 routability-driven placement as well, and 47,400 of the 50,086 placed
 cells moved, by 4.8 um on average. The first route then had 348 tracks
 over, 280 of them in the columns of output 3's SRAM pair (x 270 to 290 um),
@@ -412,5 +412,6 @@ rates the shift audit would have ended at about 03:31, 8 h 19 min after its
 OpenROAD process started at 19:12. ``patience = 8`` gives that process
 8 hours, so even a run that nothing stopped would have ended in a time-out
 in shift. ``patience`` is now 10, which gives 10 hours, about 20% over the
-expected length. A whole run then needs about 8 h 25 min, longer than a
+expected length. At its rates the func audit would have ended at about
+02:25, 7 h 13 min after its start. A whole run then needs about 8 h 25 min, longer than a
 run on the build machine may last.

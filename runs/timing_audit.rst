@@ -195,8 +195,8 @@ search from an input, min        0.18-0.30 s   0.08-0.10 s
 search to an output, max         0.007 s       0.002 s
 ===============================  ============  ============
 
-With the removal on, the timer keeps one clock record for each register
-and SRAM clock pin in each of the two analyses (2 x 10,691, plus the six of the
+With the removal on, the timer keeps one clock record for each of 10,691
+clock pins in each of the two analyses (2 x 10,691, plus the six of the
 clock itself), so that it can find the common point of the launch and
 capture clocks later. A path record then exists for every register in a
 pin's fan-in, which in this crossbar gives 22 times as many records as

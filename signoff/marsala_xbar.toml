@@ -2,8 +2,8 @@
 include = "signoff/marsala_xbar.limits.toml"
 design = "design.json"
 # The timing audit at SS needs about 8 h 20 min in shift, in two passes over
-# the ports, past the 8 hours that 8 allows (Layout-19, the release layout,
-# in the run records)
+# the ports, more than the 8 hours that patience 8 gives (Layout-19, the
+# release layout, in the run records)
 patience = 10
 
 [files]

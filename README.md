@@ -38,8 +38,8 @@ nor had goals and record, since the run was ended in the audit when the
 machine ran out of memory. Goals passed in a shorter run on the same
 layout, where record wrote its figures without a verdict. The `--release`
 run on the same layout passed every check outside the audit again and was
-stopped in the audit's first pass. A fifth whole run, with the machine to
-itself, passed every check outside the audit within 11 minutes and was
+stopped in the audit's first pass. A fifth whole run, with nothing else of
+weight on the machine, passed every check outside the audit within 11 minutes and was
 stopped after 7 hours in the audit's second passes. At its rates the shift
 audit needs about 8 h 20 min. None of these runs printed a verdict
 (Layout-19, the release layout, in the run records). The project's own
@@ -49,13 +49,13 @@ The block is **not signed off**. These items stay open:
 
 | item | best figure | cause |
 |---|---|---|
-| sign-off sdc, constrained, exceptions | pass in an early run on layout-19's final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input, so a mode needs 7 h 10 min in func and about 8 h 20 min in shift with the machine to itself, and none of the whole runs on layouts 18 and 19 finished it. A search costs that much because the timer's clock reconvergence pessimism removal keeps a path record for every register in a pin's fan-in, 21.7 million in all (Cost of the timing audit at SS on layout-13, in the run records) |
+| sign-off sdc, constrained, exceptions | pass in an early run on layout-19's final DEF, with ideal clocks | the timing audit at SS makes two passes over 5,082 ports at 2.3 to 3.5 s an input, so a mode needs 7 h 10 min in func and about 8 h 20 min in shift with nothing else of weight on the machine, and none of the whole runs on layouts 18 and 19 finished it. A search costs that much because the timer's clock reconvergence pessimism removal keeps a path record for every register in a pin's fan-in, 21.7 million in all (Cost of the timing audit at SS on layout-13, in the run records) |
 | sign-off clocks | on the final SPEF, insertion 328.9 ps and skew 38.7 ps at SS, clock-pin slew 35.1 ps at TT, port registers -8.0 to +21.9 ps from the mean at SS (`make check-clock-tree`) | the same audit |
 | global route overflow | 27 tracks over the adjusted capacity on 27 edges, all with free tracks, and 0 router violations | 20 of the 27 lie at the outer edges of the SRAM pairs of outputs 1 and 2, where the mux groups' wires crowd over the SRAM columns, which block M1 to M4 below the SRAM tops. Moving outputs 1 and 2 outward took layout-14's first route from 6,333 to 64 tracks (layout-15). Against the 244 tracks left on layout-18, four attempts were made. The M4 margin inside the SRAM pairs alone with a fresh route after the repair left 27 and was taken (layout-19). Changed layer margins, more congestion rounds and a route not weighted by slack left 19 to 207, the best with 36 ps less setup. The stacks from the M5 straps to the M2 rails take M4 tracks in 20 of the 27 edges, and putting their pads on the routing grid left 24 tracks with 10 ps less setup. Moving the straps out of those gcells re-drew the placement and left 105. The rest needs a floorplan change (Layout-19, the release layout, in the run records) |
 
 The four sign-off rows stand in `signoff/pending` with their reasons,
 beside a row of the project's own for the overflow. `patience` is 10,
-since 8 would have ended the shift audit before its end. Runs on the build
+since the 8 hours of patience 8 would time out the shift audit. Runs on the build
 machine end within 8 hours, and a whole run needs about 8 h 25 min, so the
 audit has not finished there.
 
@@ -121,10 +121,10 @@ The test command is `make ci`. `.ci/run` installs what it uses and calls it.
 
 The flow and the sign-off command each need about 8 cores. Two whole
 sign-off runs and a shorter one side by side ran out of the build machine's
-47 GB, so whole runs go one at a time. A second build of layout-18 took
-6 minutes from synthesis to GDS, and in the run of layout-19 every sign-off
+47 GB, so whole runs go one at a time. A rebuild of layout-18 took 6 minutes
+from synthesis to GDS, and in the run of layout-19 every sign-off
 check outside the timing audit had its verdict 18 minutes after the command
-started. The audit itself takes 7 to 8.5 hours a mode (Layout-18, the first
+started. The audit itself takes 7 h 10 min in func and about 8 h 20 min in shift (Layout-18, the first
 release layout, and Layout-19, the release layout, in the run records), so
 `--only` without sdc, constrained, exceptions and clocks is the practical
 run between layouts.
