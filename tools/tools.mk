@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := /usr/local/bin/laypnr
 export ROUTE_REQUESTS_TCL := $(abspath tools/route_requests.tcl)
+export HOLD_REQUESTS_TCL := $(abspath tools/hold_requests.tcl)
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
