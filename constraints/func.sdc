@@ -36,19 +36,22 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every input minimum is 0. The 44 ps that the neighbour's own launch takes
-# (DFFHQNx1 and BUFx4 at FF) is not counted on, because its clock skew and
-# on-chip variation against ours are unknown.
+# Input minimum
+# The ingress and egress columns launch through a DFFHQNx1 and a BUFx4, 41.8
+# ps at FF and 5% early derate, and the chip clocks those registers no more
+# than 15 ps before the mean arrival. The integration notes state it as a
+# requirement on the chip.
+set input_minimum 25
 
 # North edge, requests
 set requests [get_ports {req_valid* req_port* req_mgmt}]
 set_input_delay {*}$outside -max 500 $requests
-set_input_delay {*}$outside -min 0 $requests
+set_input_delay {*}$outside -min $input_minimum $requests
 
 # North edge, cell beats
 set beats [get_ports {ing_data* ing_valid* ing_sop* ing_eop*}]
 set_input_delay {*}$outside -max 400 $beats
-set_input_delay {*}$outside -min 0 $beats
+set_input_delay {*}$outside -min $input_minimum $beats
 
 # North edge, grants and credits
 set grants [get_ports {gnt_valid* gnt_port* gnt_mgmt ing_credit* ing_ready}]
@@ -58,7 +61,7 @@ set_output_delay {*}$outside -min 0 $grants
 # South edge, egress credits
 set credits [get_ports egr_credit*]
 set_input_delay {*}$outside -max 450 $credits
-set_input_delay {*}$outside -min 0 $credits
+set_input_delay {*}$outside -min $input_minimum $credits
 
 # South edge, egress link
 set egress [get_ports {egr_data* egr_valid* egr_sop* egr_eop* egr_mgmt egr_ready}]
@@ -77,5 +80,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # rst_n is asynchronous to clk and enters through the two-stage synchronizer.
 # Its wire to the first stage is bounded to one period, so the reset keeps its
 # length in cycles, and no hold check applies to an asynchronous edge.
+# The input delay gives the path a launch clock. The bound below replaces
+# its setup check.
+set_input_delay {*}$outside -max 400 -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

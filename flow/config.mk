@@ -26,12 +26,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
 # The kit's narrow cells crowd pin access and stay out. DFFHQx4 has no scan
-# twin. The HB delay cells take a third fewer cells than buffers for hold at
-# the ports, so the hold repair after the tree gets them back, but the
-# placer's rebuffering used them as buffers of 110 to 190 ps.
-export HOLD_CELLS = HB*xp67*
+# twin. The HB delay cells stay out of placement, whose rebuffering used them
+# as buffers of 110 to 190 ps. The hold repair after the tree gets the
+# longest back, since one covers a beat bit with the 25 ps input minimum.
+export HOLD_CELLS = HB4xp67*
 override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp* AOI*xp* INVxp* MAJIxp* NAND*xp* \
-  NOR*xp* O2A1O1*xp* OAI*xp* XNOR*xp* XOR*xp* HAxp* SDF* ICG* DFFHQx4* $(HOLD_CELLS)
+  NOR*xp* O2A1O1*xp* OAI*xp* XNOR*xp* XOR*xp* HAxp* SDF* ICG* DFFHQx4* HB*xp67*
 
 export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/parasitics.tcl
 
@@ -126,7 +126,9 @@ export CLOCK_PORT_LEAD = 20
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 5
+# The placement's wires time port hold 2.1 ps (FF) and 3.3 ps (SS) below
+# sign-off at the median, and the ECO takes the rest on routed wires.
+export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
@@ -135,8 +137,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/detail_route_pre.tcl
-# Hold repair on the routed wires, with margin for sign-off's own extraction
-export ECO_HOLD_MARGIN = 5
+# Hold repair on the routed wires. Against sign-off's extraction the flow's
+# reads port hold at most 1.9 ps high at FF where slack is under 20 ps.
+export ECO_HOLD_MARGIN = 2
 export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/detail_route_post.tcl
 export PRE_FILLCELL_TCL = $(LAYOUT_DIR)/fill_pre.tcl
 

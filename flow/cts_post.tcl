@@ -18,7 +18,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing_helper
+set hold_repair_options {}
+if { [info exists ::env(HOLD_REQUESTS_TCL)] } {
+  source $::env(HOLD_REQUESTS_TCL)
+}
+repair_timing_helper {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 write_def $::env(RESULTS_DIR)/4_cts.def

@@ -24,7 +24,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set hold_repair_options {}
+if { [info exists ::env(HOLD_REQUESTS_TCL)] } {
+  source $::env(HOLD_REQUESTS_TCL)
+}
+repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_repair_options -verbose
 repair_design
 
 # Unchanged cells stay where they are while the new ones are legalized,

@@ -33,8 +33,8 @@ PLACE_SCRIPTS := flow/global_place_pre.tcl flow/padding.tcl flow/regions.tcl flo
 	flow/global_place_post.tcl flow/port_buffers.tcl \
 	flow/detail_place_pre.tcl \
 	flow/detail_place_post.tcl
-CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl flow/clock_trunk.tcl flow/clock_ports.tcl
-ROUTE_SCRIPTS := flow/clock_nets.tcl flow/detail_route_pre.tcl flow/eco.tcl $(ROUTE_REQUESTS_TCL) flow/global_route_pre.tcl flow/global_route_post.tcl flow/detail_route_post.tcl \
+CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl flow/clock_trunk.tcl flow/clock_ports.tcl $(HOLD_REQUESTS_TCL)
+ROUTE_SCRIPTS := flow/clock_nets.tcl flow/detail_route_pre.tcl flow/eco.tcl $(ROUTE_REQUESTS_TCL) $(HOLD_REQUESTS_TCL) flow/global_route_pre.tcl flow/global_route_post.tcl flow/detail_route_post.tcl \
 	flow/fill_pre.tcl
 FLOW_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
