@@ -82,6 +82,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # length in cycles, and no hold check applies to an asynchronous edge.
 # The input delay gives the path a launch clock. The bound below replaces
 # its setup check.
-set_input_delay {*}$outside -max 400 -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
