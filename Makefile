@@ -15,6 +15,7 @@ include mk/synth.mk
 include mk/flow.mk
 include mk/views.mk
 include mk/checks.mk
+include mk/holdterms.mk
 include mk/simchecks.mk
 
 # Whole sign-off from a clean checkout: the layout to GDS, the project's own
