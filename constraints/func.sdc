@@ -32,14 +32,14 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
-# Port budgets, counted from the mean clock arrival at the port registers
+# Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Input minimum
 # The ingress and egress columns launch through a DFFHQNx1 and a BUFx4, 41.8
-# ps at FF and 5% early derate, and the chip clocks those registers no more
-# than 15 ps before the mean arrival. The integration notes state it as a
+# ps at FF and 5% early derate. Their data may change 25 ps after the
+# reference register's early clock, and the integration notes state it as a
 # requirement on the chip.
 set input_minimum 25
 
@@ -80,8 +80,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # rst_n is asynchronous to clk and enters through the two-stage synchronizer.
 # Its wire to the first stage is bounded to one period, so the reset keeps its
 # length in cycles, and no hold check applies to an asynchronous edge.
-# The input delay gives the path a launch clock. The bound below replaces
-# its setup check.
+# The input delay gives the path a launch clock, and the bound below, which
+# counts it, replaces its setup check.
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]

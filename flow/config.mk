@@ -127,8 +127,9 @@ export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The placement's wires time port hold 2.1 ps (FF) and 3.3 ps (SS) below
-# sign-off at the median, and the ECO takes the rest on routed wires.
-export HOLD_SLACK_MARGIN = 0
+# sign-off at the median. The repair sizes its chains from the delay cell's
+# fastest corner, and ends within 4 ps of their need wait for the ECO.
+export HOLD_SLACK_MARGIN = -4
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
