@@ -18,7 +18,7 @@ define run_layout_check
 	exit $$status
 endef
 
-.PHONY: checks checks-placed check-rules check-floorplan check-vt-share check-clock-tree \
+.PHONY: checks checks-placed check-rules check-floorplan check-vt-share check-clock-tree check-constraints \
 	check-rules-placed check-vt-share-placed check-clock-tree-placed check-selftest
 
 check-rules:
@@ -36,6 +36,11 @@ check-clock-tree:
 	$(call run_layout_check,clock_tree,--def $(CHECK_ROUTED_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	  --table-dir $(CHECKS_DIR)/clock_tree,clock_tree)
 
+# Both modes at SS with the built clock tree, each in a session of its own
+check-constraints:
+	$(call run_layout_check,constraints,--def $(CHECK_ROUTED_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	  --log-dir $(CHECKS_DIR)/constraints,constraints)
+
 # The same on the design after the clock tree, before routing
 check-rules-placed:
 	$(call run_layout_check,rules,--def $(CHECK_CTS_DEF),rules_placed)
@@ -50,7 +55,7 @@ check-clock-tree-placed:
 # Every check runs, and the target fails if any of them failed
 checks:
 	@status=0; \
-	for target in check-rules check-floorplan check-vt-share check-clock-tree; do \
+	for target in check-rules check-floorplan check-vt-share check-clock-tree check-constraints; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

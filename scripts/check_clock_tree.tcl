@@ -34,6 +34,8 @@ proc finish {} {
   exit 0
 }
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 proc ps {value} {
   return [expr {[sta::time_ui_sta $value] * 1e12}]
 }
@@ -99,15 +101,12 @@ proc measure {corner} {
     read_spef $spef
     set parasitics "SPEF $spef"
 
-    # A net that the SPEF misses is timed without its wire, so it fails
-    with_output_to_variable annotation { report_parasitic_annotation }
-    foreach kind {unannotated {partially unannotated}} {
-      if {![regexp "Found (\\d+) $kind drivers" $annotation -> missing]} {
-        error "parasitic annotation not reported"
-      }
-      if {$missing > 0} {
-        error "$missing $kind drivers in $spef"
-      }
+    # A net that the SPEF misses is timed without its wire, so it fails.
+    # An output that drives no pin has no wire to miss.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set missing [unannotated_loaded $annotation]
+    if {$missing > 0} {
+      error "$missing unannotated or partially unannotated drivers in $spef"
     }
   } else {
     set layer [setting CLOCK_WIRE_LAYER M6]

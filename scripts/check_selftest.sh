@@ -1,5 +1,5 @@
 #!/bin/bash
-# Each layout and views check must pass on the good inputs and fail on every fault in tests/cases/checks
+# Each check must pass on the good inputs and fail on every fault in tests/cases/checks
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,6 +10,7 @@ cases=$root/tests/cases/checks/cases.txt
 mkdir -p "$folder/logs"
 python3 "$root/tests/cases/checks/make_layouts.py" "$folder" || { echo "layouts could not be made"; exit 1; }
 python3 "$root/tests/cases/checks/make_views.py" "$folder" || { echo "views could not be made"; exit 1; }
+python3 "$root/tests/cases/checks/make_constraints.py" "$folder" || { echo "constraints could not be made"; exit 1; }
 
 run_case() {
   local number=$1 check=$2 layout=$3 settings=$4 expected=$5
@@ -19,6 +20,14 @@ run_case() {
     options=(--views "$folder/views/$layout")
   elif [ "$check" = floorplan ]; then
     options+=(--config "$folder/$settings")
+  elif [ "$check" = constraints ]; then
+    options+=(--modes func --log-dir "$folder/logs/$number-constraints")
+    # A folder is a kit of its own, timed with the good constraints
+    if [ -d "$folder/$settings" ]; then
+      options+=(--platform "$folder/$settings" --func-sdc "$folder/constraints_good.sdc")
+    else
+      options+=(--func-sdc "$folder/$settings")
+    fi
   fi
   "$root/scripts/run_check.sh" "$check" "${options[@]}" > "$log" 2>&1
   local status=$?
