@@ -41,11 +41,19 @@ set output_budget [expr {0.40 * $scan_period}]
 
 # The tester and the neighbours drive every input from scan_clk, rst_n
 # included, which takes the bypassed synchronizer straight to the registers.
-# Input minimums are 0, because the skew of their launch against ours is
-# unknown.
 set inputs [get_ports {req_* ing_data* ing_valid* ing_sop* ing_eop* egr_credit* scan_in* rst_n}]
 set_input_delay {*}$outside -max $input_budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+
+# Input minimum
+# The neighbours' columns shift on scan_clk and launch through the same
+# DFFHQNx1 and BUFx4 as in functional mode, so their inputs keep the 25 ps
+# of the functional SDC. This mode is the only one that times the capture
+# edge on scan_clk, so the data pins keep their hold checks here. The scan
+# inputs and rst_n come from the tester.
+set input_minimum 25
+set neighbours [get_ports {req_* ing_data* ing_valid* ing_sop* ing_eop* egr_credit*}]
+set_input_delay {*}$outside -min $input_minimum $neighbours
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* rst_n}]
 
 set outputs [all_outputs]
 set_output_delay {*}$outside -max $output_budget $outputs

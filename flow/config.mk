@@ -141,6 +141,10 @@ export PRE_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/detail_route_pre.tcl
 # Hold repair on the routed wires. Against sign-off's extraction the flow's
 # reads port hold at most 1.9 ps high at FF where slack is under 20 ps.
 export ECO_HOLD_MARGIN = 2
+# The scan clock's arc through the clock mux spreads early and late more
+# than clk's, which took 5.2 ps (FF) and 8.2 ps (SS) more from the hold of
+# every input path in shift at sign-off on layout-20
+export SHIFT_HOLD_SPREAD = 8.2
 export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/detail_route_post.tcl
 export PRE_FILLCELL_TCL = $(LAYOUT_DIR)/fill_pre.tcl
 

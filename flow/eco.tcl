@@ -29,7 +29,34 @@ if { [info exists ::env(HOLD_REQUESTS_TCL)] } {
   source $::env(HOLD_REQUESTS_TCL)
 }
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_repair_options -verbose
+
+# Shift mode
+# Sign-off checks hold at the scan flops' data pins in shift too, and there
+# the scan clock's arc through the clock mux takes SHIFT_HOLD_SPREAD more
+# from every path that starts at an input, with no credit for the shared
+# clock. The repair runs again with the input minimums lowered by that much
+# and the case on scan_en lifted, so that the scan inputs' paths are timed.
+set spread $::env(SHIFT_HOLD_SPREAD)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set outside [at_mean_arrival clk]
+set neighbours [get_ports {req_* ing_data* ing_valid* ing_sop* ing_eop* egr_credit*}]
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$outside -min [expr {$::input_minimum - $spread}] $neighbours
+set_input_delay {*}$outside -min [expr {-$spread}] $scan_inputs
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_repair_options -verbose
+read_sdc $::env(FLOW_SDC_FILE)
+report_worst_slack -max
+report_worst_slack -min
+
+# The scan enable and test mode are constant in both modes, so the timer
+# gives their trees no slew and repair passes them by. Sign-off reads that
+# slew, so their trees are repaired with the case lifted.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis 0 $test_controls
 
 # Unchanged cells stay where they are while the new ones are legalized,
 # with the padding that the placement had
