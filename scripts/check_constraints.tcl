@@ -344,7 +344,7 @@ proc check_mode {mode} {
     if {[llength $problems] > 0} {
       report_line parasitics FAIL "$mode: [file tail $spef]: [some $problems]"
     } else {
-      report_line parasitics PASS "$mode: [file tail $spef] annotates every driver, read in $spef_seconds s"
+      report_line parasitics PASS "$mode: [file tail $spef] annotates every driver with a load, read in $spef_seconds s"
     }
   } else {
     report_line parasitics INFO "$mode: no SPEF, so the clock tree is timed without wires"
