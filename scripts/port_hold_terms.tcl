@@ -53,13 +53,10 @@ if {$spef eq "placement"} {
   foreach corner $corners {
     read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $spef
   }
-  with_output_to_variable annotation { report_parasitic_annotation }
-  foreach kind {unannotated {partially unannotated}} {
-    if {![regexp "Found (\\d+) $kind drivers" $annotation -> missing]} {
-      error "parasitic annotation not reported"
-    }
-    if {$missing > 0} { error "$missing $kind drivers in $spef" }
-  }
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  source [file join [file dirname [info script]] annotation.tcl]
+  set missing [unannotated_loaded $annotation]
+  if {$missing > 0} { error "$missing unannotated or partially unannotated drivers in $spef" }
 }
 
 # The reference register is chosen on these wires
