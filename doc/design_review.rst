@@ -479,3 +479,157 @@ made for CL-5.
      - plan, section Clock tree, and ``make check-clock-tree`` on
        layout-19 (Layout-19, the release layout, section Clock tree check
        with the functional driver)
+
+Input minimum review
+--------------------
+
+Release 1.1 gives the functional inputs a non-zero minimum delay, a change
+to the interface. Before the release layout was built, a reviewer with no
+part in it worked corners, the port registers' offsets and the neighbours'
+view through the specification, the plan and the change, first with a
+20 ps draft and then with the 25 ps that was built. The IM rows are those
+findings. The draft's figure of a reference register 4.8 ps ahead of the
+mean came from a split of the clock arrival that the clock mux's two arcs
+break. On the midpoint of early and late arrival the reference sits at the
+mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - IM-1
+     - The requirement named a DFFHQNx1 and a BUFx4 but no threshold
+       voltage, slew or load. SLVT cells at 10 ps of clock slew launch in
+       34.7 ps after derate, and a register clocked at the bound then
+       changes its data before the minimum.
+     - high
+     - The requirement is stated at the pin, in the chip's hold analysis at
+       FF and SS with its own derates and uncertainty. The cells are named
+       LVT at 20 ps of clock slew, as the derivation only.
+     - interface specification, section Port timing, and integration
+       notes, section Port budgets
+   * - IM-2
+     - The draft did not say whether the bound was nominal or derated, nor
+       whether the chip's OCV and uncertainty were inside it.
+     - high
+     - The chip's derates and uncertainty are inside the requirement, and
+       it counts from the early clock at the block's reference register,
+       given per corner as a time after M.
+     - integration notes, section Port budgets
+   * - IM-3
+     - A neighbour built to this block's rules may clock a port register
+       30 ps before its own mean, beyond the bound, and skewing the means
+       cannot serve the ingress columns, which both send and take.
+     - medium
+     - The integration notes ask the chip to pad those wires where its
+       clocks fall short.
+     - integration notes, section Port budgets
+   * - IM-4
+     - The plan's Port hold part still gave a 0 ps minimum, two cells a bit
+       and the allowance of 8,962 cells.
+     - medium
+     - Port hold, Input hold and the table of planned and measured figures
+       give the new minimum, one cell a bit and the 4,642 target.
+     - plan, sections Clock tree and Sizes and margins
+   * - IM-5
+     - One ``HB4xp67`` gives 31.1 ps at FF after derate against a worst
+       beat need of 31 ps with 20 ps, nothing to spare.
+     - low
+     - With 25 ps the worst need at FF is about 26 ps on layout-19's
+       terms. The trials give the beats that took a second cell.
+     - Hold at the input ports (run records), section Trials
+   * - IM-6
+     - The texts named both the mean of the port registers and that of all
+       registers, and gave no figure for M.
+     - low
+     - M is the mean of all register clock pins, given per corner in the
+       integration notes. The SDC's label says the same.
+     - integration notes, sections Clocks and Port budgets
+   * - IM-7
+     - ``ing_*`` also matched two outputs, and the SDC comment gave 42 ps
+       and a two-sided bound.
+     - low
+     - The ports are named one by one, and the SDC comment is one-sided
+       with 41.8 ps.
+     - interface specification, section Port timing, and
+       ``constraints/func.sdc``
+   * - IM-8
+     - The new ``rst_n`` input delay gave ``-max`` and ``-min`` in one
+       command, which the timer refuses, so the rest of the reset group was
+       never read.
+     - high
+     - Two commands. Synthesis stopped on the same line before any layout
+       was built from it.
+     - ``make check-constraints`` on the release layout
+   * - IM-9
+     - The 400 ps input delay on ``rst_n`` counts inside its 1,000 ps
+       bound, which leaves 600 ps for the wire, and no document said so.
+     - low
+     - The integration notes give the 400 ps arrival and the 600 ps wire.
+     - integration notes, sections Reset and ready and Port budgets
+   * - IM-10
+     - Asking the chip for data 25 ps after M doubles the margin, since the
+       block's check starts them 25 ps after the reference register's early
+       clock, 13.4 ps before M at FF.
+     - medium
+     - The requirement counts from that early clock, as the check does,
+       and the integration notes give it as a time after M per corner.
+     - integration notes, section Port budgets
+   * - IM-11
+     - The requirement did not say which arrival at the ``clk`` pin M
+       counts from.
+     - low
+     - M counts from the late arrival at the ``clk`` pin.
+     - integration notes, section Port budgets
+   * - IM-12
+     - The Clocks section and the SDC's label still said port registers,
+       and the SDC comment gave the clock bound as the requirement.
+     - low
+     - Both say every register, and the SDC comment gives the data at the
+       pin as the requirement.
+     - integration notes, section Clocks, and ``constraints/func.sdc``
+   * - IM-13
+     - In shift the minimum was 0 ps, and sign-off checks hold at the scan
+       flops' data pins there. With 25 ps the worst data pin still missed
+       by 3.7 ps at FF, since ``scan_clk`` enters the clock mux on an arc
+       with more spread.
+     - high
+     - The neighbours' inputs keep 25 ps in shift, and the ECO repairs hold
+       a second time in the shift mode with the case on ``scan_en`` lifted,
+       so that the router's timer checks those pins.
+     - Hold at the input ports (run records), section Shift mode and the
+       scan enable, and sign-off slack on the release layout
+   * - IM-14
+     - The shift requirement gave no time after the ``scan_clk`` pin that
+       the chip could check.
+     - medium
+     - The integration notes give the shift mean and the reference
+       register's early clock per corner.
+     - integration notes, section Port budgets
+   * - IM-15
+     - The 25 ps is a real requirement at the capture edge on ``scan_clk``,
+       where a scan tree that clocks a neighbour 30 ps early leaves its
+       data 13.2 ps short, and the notes did not say so.
+     - medium
+     - The integration notes ask for the minimum at every capture edge and
+       for wire pads that cover the worse of the two trees.
+     - integration notes, section Port budgets
+   * - IM-16
+     - The shift SDC justified the data pins' hold checks by the timer's
+       behaviour rather than by the capture edge.
+     - low
+     - The comment gives the capture edge as the reason.
+     - ``constraints/shift.sdc``
+   * - IM-17
+     - Neither SDC times ``scan_en``, whose fall before a capture edge and
+       rise after it are untimed.
+     - low
+     - The integration notes ask the tester to change ``scan_en`` only
+       while ``scan_clk`` is low. The settling time of its tree is not
+       given and stays open.
+     - integration notes, section Port budgets

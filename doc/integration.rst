@@ -18,12 +18,13 @@ The outline was frozen at RTL freeze (commit 403ed43). The die is
 State of the layout
 -------------------
 
-The released layout is layout-19, which ``make signoff`` built from a clean
-checkout of commit 2cc12ed (Layout-19, the release layout, in the run
+The released layout is layout-20, release 1.1, which ``make signoff`` built
+from a clean checkout of commit f0d4255 (Layout-20, release 1.1, in the run
 records). It is not signed off, because the timing audit behind four checks
-did not end, and 27 tracks of global route overflow remain (Open). The
-table gives its figures from that run, which reached a verdict in every
-check outside the audit, and from the record run on the same layout.
+does not end within a run, and 19 tracks of global route overflow remain
+(Open). The table gives its figures from that run, which reached a verdict
+in every check outside the audit, and from the record run on the same
+build. Release 1.0 is layout-19, from commit 2cc12ed.
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +34,14 @@ check outside the audit, and from the record run on the same layout.
      - result
      - run
    * - global route
-     - 27 tracks over the adjusted capacity at the route that detailed
+     - 19 tracks over the adjusted capacity at the route that detailed
        routing follows, all on edges with free tracks (open)
      - flow
    * - detailed route
      - 0 violations, 0 open nets
      - flow, sign-off routing
    * - DRC
-     - no class of error beyond a stock block's (32,477 markers of the
+     - no class of error beyond a stock block's (32,827 markers of the
        kit's own classes)
      - sign-off drc
    * - LVS, parasitics
@@ -50,11 +51,11 @@ check outside the audit, and from the record run on the same layout.
      - no finding
      - sign-off crossings
    * - setup at SS
-     - +40.1 ps in ``func``, +5,393.9 ps in ``shift`` (estimate, see
+     - +29.2 ps in ``func``, +5,389.6 ps in ``shift`` (estimate, see
        Hand-off views)
      - sign-off slack
    * - hold at SS and FF
-     - +6.4 ps worst (``shift`` at FF), +10.4 ps in ``func`` at FF
+     - +0.05 ps worst, at FF in both modes at an SRAM's write data pin
      - sign-off slack
    * - clock insertion, skew, clock-pin slew, port registers
      - insertion within 350 ps, skew within 80 ps and port registers within
@@ -77,9 +78,9 @@ check outside the audit, and from the record run on the same layout.
      - pass
      - ``make views``
    * - timing audit (sdc, constrained, exceptions, clocks)
-     - not judged, since the audit needs 7 h 10 min in func and about
-       8 h 20 min in shift, but sdc,
-       constrained and exceptions pass in an early run on the final DEF
+     - not judged, since the audit needs over 8 hours a run, while the
+       project's ``make check-constraints`` and ``make check-clock-tree``
+       pass on the final SPEF
      - sign-off
 
 Ports and modes
@@ -233,7 +234,7 @@ Clocks
 
 The tree is built by the flow from the ``clk`` pin through the clock mux.
 Clock nets above the last buffer level run on M6 and M7 only, and each SRAM
-has a clock driver of its own beside its pins. On layout-19 the tree met its
+has a clock driver of its own beside its pins. On layout-20 the tree met its
 limits at every corner, on the flow's extraction of the final layout
 (``make check-clock-tree``, without derating). The check drives ``clk``
 with a ``BUFx4_ASAP7_75t_L``, as the functional SDC drives every input, and
@@ -243,21 +244,22 @@ holds ``test_mode``, ``scan_en`` and ``scan_clk`` at 0.
 corner  insertion    skew      clock-pin slew  port registers     register
                                                                   mean
 ======  ===========  ========  ==============  =================  ============
-SS      328.9 ps     38.7 ps   48.7 ps         -8.0 to +21.9 ps   299.4 ps
-TT      247.1 ps     32.9 ps   35.1 ps         -6.8 to +20.5 ps   221.7 ps
-FF      201.8 ps     33.6 ps   27.8 ps         -7.7 to +20.3 ps   178.1 ps
+SS      329.7 ps     37.9 ps   48.5 ps         -9.4 to +18.8 ps   302.9 ps
+TT      251.0 ps     36.5 ps   34.8 ps         -7.6 to +16.4 ps   229.8 ps
+FF      207.2 ps     38.5 ps   29.3 ps         -7.7 to +15.6 ps   188.7 ps
 limit   350 ps       80 ps     60 ps at TT     30 ps either way
 ======  ===========  ========  ==============  =================  ============
 
-The port register column gives the clock arrival of the 4,982 registers
+The port register column gives the clock arrival of the 4,983 registers
 that capture from an input or launch to an output, against the mean of all
 10,683 register clock pins in the last column. The worst slew is at an
 SRAM's write clock pin, and the latest sinks are output 3's SRAMs.
 
-Every port budget counts from the mean clock arrival at the block's port
-registers, not from the ``clk`` pin. That arrival is the register mean of
-the table, so the chip's tree must bring the neighbours' registers into
-line with the block's pin plus that mean. The first clock buffers sit about
+Every port budget counts from the mean clock arrival at the block's
+registers, M, not from the ``clk`` pin. M is the register mean of the
+table, so the chip's tree must bring the neighbours' registers into line
+with the block's pin plus that mean. Sign-off's own extraction reads M
+slightly lower (Port budgets). The first clock buffers sit about
 48 um in from the pin, so a weaker driver than a ``BUFx4`` adds to it. The
 Liberty models carry the block's own arrival in their arcs from ``clk``.
 
@@ -266,7 +268,9 @@ Reset and ready
 
 ``rst_n`` is asynchronous at the pin and active low. In functional mode it
 is synchronized inside the block by two flops on ``clk``, and its wire to the
-first stage is held within 1,000 ps in the SDC, with no hold check. It must
+first stage is held in the SDC, with no hold check. It arrives by 400 ps
+after M, and its path to the first stage ends within 1,000 ps, so the wire
+takes at most 600 ps. It must
 stay low for at least ``RESET_CYCLES`` (4) cycles of a running clock, which
 is ``clk`` in functional mode and ``scan_clk`` in test mode. In test mode the
 synchronizer is bypassed, and the tester drives ``rst_n`` from ``scan_clk``
@@ -328,7 +332,8 @@ Port budgets
 ------------
 
 The neighbours must meet these budgets, all counted from the mean clock
-arrival at the block's port registers. For an input, the delay is the latest
+arrival at the block's registers, M, which the Clocks section gives per
+corner. For an input, the delay is the latest
 arrival of new data at the pin, and the minimum the earliest time at which the
 data may change. For an output, the delay is what the neighbour needs from
 the pin to its next capture edge, so the block's data reach the pin one
@@ -347,12 +352,12 @@ period less that delay after the edge.
      - north
      - input
      - 400 ps
-     - 0 ps
+     - 25 ps
    * - ``req_valid``, ``req_port``, ``req_mgmt``
      - north
      - input
      - 500 ps
-     - 0 ps
+     - 25 ps
    * - ``gnt_valid``, ``gnt_port``, ``gnt_mgmt``, ``ing_credit``,
        ``ing_ready``
      - north
@@ -363,7 +368,7 @@ period less that delay after the edge.
      - south
      - input
      - 450 ps
-     - 0 ps
+     - 25 ps
    * - ``egr_data``, ``egr_valid``, ``egr_sop``, ``egr_eop``, ``egr_mgmt``,
        ``egr_ready``
      - south
@@ -378,10 +383,15 @@ period less that delay after the edge.
    * - ``rst_n`` in ``func``
      - west
      - asynchronous
-     - 1,000 ps to the first synchronizer stage
+     - 400 ps, and 1,000 ps to the first synchronizer stage
      - no hold check
-   * - every input but the clocks and test controls, and every output, in
-       ``shift``
+   * - ``req_*``, ``ing_data``, ``ing_valid``, ``ing_sop``, ``ing_eop``,
+       ``egr_credit`` in ``shift``
+     - north, south
+     - input
+     - 4,000 ps (40% of the period)
+     - 25 ps
+   * - ``scan_in``, ``rst_n`` and every output in ``shift``
      - all
      - input, output
      - 4,000 ps (40% of the period)
@@ -393,25 +403,45 @@ outputs, has a buffer at its pin since layout-16, a BUFx2 on an input and a
 BUFx4 on an output. Every other port meets a register directly, except the
 scan ports, which have a BUFx4 each, and ``clk``, which feeds the clock tree.
 
-Every input minimum is 0 ps, below the 50 ps that the specification's limits
-permit. A neighbour's own launch at FF takes about 44 ps (a DFFHQNx1 and a
-BUFx4), but the launch skew and OCV of the ingress and egress columns
-against the block's mean arrival are unknown. A neighbour register clocked
-20 ps early would bring its data at 24 ps, so hold closed against 50 ps could
-pass at block sign-off and fail on the chip. With 0 ps an input may change at
-the mean arrival itself, and the block pays for it with hold buffers at its
-input port registers.
+The functional inputs have a minimum of 25 ps, below the 50 ps that the
+specification's limits permit, and the interface specification derives it
+in its section Port timing. The block's hold check starts their data 25 ps
+after the reference register's early clock, which on layout-20 is 14.1 ps
+before M at FF and 23.4 ps before it at SS on sign-off's extraction, where
+M is 187.0 ps and 298.0 ps. M is the register mean of the
+Clocks table, a time after the ``clk`` pin. A neighbour's launch at FF
+through a DFFHQNx1 and a BUFx4 of the LVT library takes 41.8 ps at 5% early
+derate, so a launching register clocked no more than 15 ps before that
+early clock needs nothing more. A neighbour built to this block's rules may
+clock a port register up to 30 ps before its own mean, and the ingress
+columns both send to the block and take from it, so the chip pads those
+wires where its clocks fall short rather than skewing the means. Release
+1.0 took 0 ps and carried two hold cells on most north input bits for it.
 
-The neighbours must therefore hold the following:
+The chip and the neighbours must therefore hold the following:
 
-- Every input is at the pin by its delay, and does not change before the
-  mean clock arrival at the block's port registers.
-- Every output is captured within its delay. No output changes before that
-  arrival, so a register clocked later must cover the difference with its
+- In the chip's hold analysis at FF and SS, with its own derates and
+  uncertainty, new data reach ``req_*``, ``ing_data``, ``ing_valid``,
+  ``ing_sop``, ``ing_eop`` and ``egr_credit`` no earlier than 25 ps after
+  the early clock at the block's reference register, and every input is at
+  the pin by its delay. On layout-20 that is 10.9 ps after M at FF and
+  1.6 ps after it at SS, with M counted from the late arrival at the
+  ``clk`` pin.
+- In shift mode, and at every capture edge on ``scan_clk``, the same
+  inputs keep the 25 ps minimum against the scan clock's reference
+  register, in the chip's own hold analysis at FF and SS. The chip's scan
+  tree bounds the neighbours' launch as its functional tree does, and the
+  wire pads cover the worse of the two trees. The scan inputs and
+  ``rst_n`` do not change before M.
+- ``scan_en`` is constant in both SDCs, so its change between shift and
+  capture is not timed. The tester changes it only while ``scan_clk`` is
+  low.
+- Every output is captured within its delay. No output changes before M,
+  so a register clocked later must cover the difference with its
   own hold margin.
 - Every input is driven at least as strongly as by ``BUFx4_ASAP7_75t_L``,
   and every output sees at most 3 fF.
-- ``rst_n`` reaches the first synchronizer stage within 1,000 ps, and ready
+- ``rst_n`` is at the pin by 400 ps after M, and ready
   is answered as in `Reset and ready`_.
 
 Pin order
@@ -515,7 +545,7 @@ To carry a route from slice to slice, the chip must place each slice so that
 its M6 and M7 track grids fall on the chip's own. Slices along one route
 must stand at the same x for the M7 tracks or the same y for the M6 tracks,
 and in the same orientation. The rule check (``make check-rules``) reports
-every shape on a reserved track. It found 0 on layout-19, with the M8
+every shape on a reserved track. It found 0 on layout-20, with the M8
 straps moved clear of the SRAM edges (Static drop with a grid over each
 SRAM, in the run records).
 
@@ -540,7 +570,7 @@ VDD    1.86%            at most 1.14%
 VSS    1.58%            at most 1.42%
 =====  ===============  ===========================================
 
-The figures are from the sign-off of layout-19. The drop is static, at
+The figures are from the sign-off of layout-20. The drop is static, at
 TT, with the workload's activity, each SRAM at 2.5 mW and ideal supplies at
 every M9 pin, and the worst point is an SRAM at 13.0 mV on ``VDD`` and
 11.1 mV on ``VSS``. The block's own limit is 3%, so a chip that needs a
@@ -581,23 +611,24 @@ Open
 ----
 
 - The timing audit behind the sdc, constrained, exceptions and clocks checks
-  did not end on layouts 18 and 19. It makes two passes over every port at
-  SS, 7 h 10 min in func and about 8 h 20 min in shift, and no whole run
-  has got through it (Layout-18, the first release layout, and Layout-19,
-  the release layout, in the run records). A search from a port is slow
-  because the timer's clock reconvergence pessimism removal keeps a path
-  record for every register in a pin's fan-in. Until a run ends, sign-off has not
-  judged the port budgets with propagated clocks, the clock-pin slew or the
-  port registers' offsets from the mean arrival, and the block is not signed
-  off. The project's clock tree check stands in for the slew and the offsets
-  (Clocks).
-- The global route that detailed routing follows has 27 tracks over the
-  adjusted capacity, 20 of them at the outer edges of the SRAM pairs of
-  outputs 1 and 2, all on edges with free tracks. Detailed routing left no
-  violation. Most of these edges lie in gcells with a core M5 strap, whose
-  stacks to the rails take M4 tracks. Removing the rest needs more
-  horizontal room over the SRAM columns, a floorplan change (Layout-19, the
-  release layout, in the run records).
+  has not ended on layouts 18 to 20. It makes two passes over every port at
+  SS and needs over 8 hours a run (Layout-20, release 1.1, in the run
+  records). A search from a port is slow because the timer's clock
+  reconvergence pessimism removal keeps a path record for every register in
+  a pin's fan-in. Until a run ends, sign-off has not judged the port budgets
+  with propagated clocks, the clock-pin slew or the port registers' offsets
+  from the mean arrival, and the block is not signed off. The project's
+  clock tree check stands in for the slew and the offsets (Clocks), and its
+  constraints check for the constraints with the built tree.
+- The global route that detailed routing follows has 19 tracks over the
+  adjusted capacity, 16 of them at the outer edge of output 1's SRAM pair,
+  all on edges with free tracks. Detailed routing left no violation.
+  Removing them needs more horizontal room over the SRAM columns, a
+  floorplan change (Layout-19, the release layout, in the run records).
+- Hold at FF keeps only 0.05 ps at sign-off, at an SRAM's write data pin,
+  so a change of extraction or library could take it below 0.
+- ``scan_en`` is not timed between shift and capture, and the settling
+  time of its tree is not given.
 - The SRAM timing rests on a typical-only view, so the figures named in
   Hand-off views are estimates, and the chip's merge must supply the SRAM's
   layout.
@@ -605,5 +636,5 @@ Open
   since no layout of the neighbours is available.
 - The clock tree is the flow's own, not the planned M6 trunk from the west
   pin, which missed insertion and skew on its routed wires (Planned clock
-  tree on layout-14, in the run records). It leaves 21.3 ps of the insertion
+  tree on layout-14, in the run records). It leaves 20.3 ps of the insertion
   limit at SS.

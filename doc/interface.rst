@@ -83,6 +83,42 @@ framing check.
 in functional mode. In functional mode ``test_mode`` and
 ``scan_en`` must be 0.
 
+Port timing
+~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's
+registers, M, which the integration notes give per corner as a time after
+the ``clk`` pin. An input's minimum is the earliest time at which its data
+may change. The block counts it from the early clock at its reference
+register, the register nearest M, and the chip must keep it in its own hold
+analysis at FF and SS, with its own derates and uncertainty. The
+integration notes give that early clock per corner as a time after M.
+
+The minimum of ``req_valid``, ``req_port``, ``req_mgmt``, ``ing_data``,
+``ing_valid``, ``ing_sop``, ``ing_eop`` and ``egr_credit`` is 25 ps. It is
+the neighbour's earliest launch less a bound on how early the chip clocks
+the launching register against that early clock.
+
+===============================================================  =========
+term, at FF                                                      time
+===============================================================  =========
+launch through a DFFHQNx1 and a BUFx4, LVT, 20 ps clock slew     44 ps
+the same at 5% early derate                                      41.8 ps
+less the bound on the launching register's early clock           15 ps
+earliest change at the pin                                       26.8 ps
+minimum                                                          25 ps
+===============================================================  =========
+
+The same launch takes 83 ps at SS at early derate, so FF sets the figure.
+Where the neighbours' clocks or cells do not give the minimum, the chip pads
+the wires between the blocks.
+
+The same inputs keep 25 ps in shift mode, since the neighbours shift on
+``scan_clk`` through the same launch. The scan inputs and ``rst_n`` keep
+0 ps, since the tester drives them. Outputs have
+a minimum of 0 ps. They may change at M itself, and a neighbour that
+captures later covers the difference with its own hold margin.
+
 Normal operation
 ----------------
 

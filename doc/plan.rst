@@ -927,18 +927,17 @@ check read 311.9 ps and 38.2 ps at SS, 196.7 ps and 35.7 ps at FF and
 Port hold
 ^^^^^^^^^
 
-The input budgets count from the mean arrival through a reference register,
-and the input minimum delay is 0 ps. A hold check at a port register then
-gets no credit for the clock path that it shares with the reference, so the
-5% derates act on the whole latency (about 28 ps at SS and 18 at FF), and
-the clock mux, which takes ``clk`` on two inputs, adds up to 15 ps between
-its early and late arcs. With the hold uncertainty and the flop's hold time
-that is 40 to 80 ps before repair. Sign-off allows a port register at most
-30 ps from the mean at every corner, so an earlier clock takes only part of
-it, and the rest is delay cells, about two for each port bit. The built tree,
-with its port registers 13 ps ahead of the mean, took hold repair only from
-9,882 to 9,623 cells at CTS. A single delay cell for each bit is out of
-reach, since the longest, ``HB4xp67``, gives about 35 ps at FF.
+The input budgets count from the mean arrival through a reference register.
+A hold check at a port register then gets no credit for the clock path that
+it shares with the reference, so the reference's clock is taken early and
+the port register's late over the whole latency. With the clock mux, which
+takes ``clk`` on two inputs and has early and late arcs of its own, that
+costs about 26 ps at FF and 47 ps at SS on layout-19, before the hold
+uncertainty and the flop's hold time. The functional inputs' 25 ps minimum
+takes part of it, and one delay cell a bit takes the rest (Input hold).
+Sign-off allows a port register at most 30 ps from the mean at every
+corner, so an earlier clock at the port registers could take only part of
+it.
 
 Sizes and margins
 -----------------
@@ -1028,27 +1027,75 @@ done in the mux groups.
 Input hold
 ~~~~~~~~~~
 
-The SDC sets the minimum input delay of every port to 0 ps, below the 50 ps
-that the specification's limits permit. The neighbour's own launch at FF is
-about 44 ps (a DFFHQNx1 at 28 ps and a BUFx4 at 16 ps), but nothing is known
-of the ingress and egress columns' launch skew and OCV against this block's
-mean arrival. A neighbour register clocked 20 ps early would already bring
-its data at 24 ps, and a path closed against 50 ps would fail hold on the
-chip while passing at block sign-off (R2-5).
+The functional inputs have a minimum delay of 25 ps. The interface
+specification derives it in its section Port timing from the neighbour's
+earliest launch at FF, 41.8 ps at 5% early derate, less a 15 ps bound on
+how early the chip clocks the launching register. Release 1.0 took 0 ps, since nothing was then known
+of that skew (R2-5), and carried 9,284 hold cells on input port paths for
+it, about two on each north input bit.
 
-With 0 ps, hold at a port register needs that register's offset from the
-mean arrival, its hold time and the 8 ps uncertainty, and in a hold check the
-5% OCV on some 300 ps of latency comes on top. We allow up to two hold
-buffers (HB1xp67, 0.058 um2) on each of the 4,481 north input bits, 8,962
-cells and about 520 um2, and count them in the north band. The trial tree of
-layout-9 needed 8,365 hold cells on paths from input ports, inside that
-allowance. The band is 335.5 x 16 = 5,368 um2. Its 4,738 port registers take
-about 1,870 um2 as padded scan flops, the rest of the slices about 900 um2,
-and the hold buffers bring it to about 62%, against 46% for the whole
-outline. The band is therefore the first place to look in the placement
-density map. Hold at FF was repaired on the trial tree but not reported.
-Sign-off hold on layout-19 is +10.4 ps in func and +6.4 ps in shift, both
-at FF.
+The run record Hold at the input ports breaks the hold requirement of
+layout-19 into its terms at each port register. For the cell beats, 4,224
+of the 4,421 port endpoints, the means are these, in ps:
+
+=============================================  =====  =====
+term                                           FF     SS
+=============================================  =====  =====
+reference register's clock, early against mid  13.4   23.8
+reference register's mid against the mean      0.0    0.0
+port register's clock, late against mid        13.1   23.3
+port register's mid against the mean           0.3    -0.6
+hold uncertainty                               8.0    8.0
+library hold time                              6.4    -6.7
+port's own wire, taken off                     4.3    7.9
+need with a 0 ps minimum                       36.8   39.9
+=============================================  =====  =====
+
+A register's mid is the midpoint of its early and late clock arrival, as
+the mean is taken. The early and late spreads are the 5% derates and the
+two arcs of the clock mux.
+
+A beat pin drives its register directly, so its own path gives almost
+nothing, and its need, up to 51 ps at FF and 56 ps at SS, is more than the
+longest delay cell gives at FF (``HB4xp67``, 34 ps as derated on
+layout-19's paths). The request and credit inputs pass their port buffer
+and the ready qualification and need 8 ps or less on average.
+
+Three levers were weighed against that table.
+
+* The input minimum takes its value off every need. With 20 ps every beat
+  still needed delay at FF and about a fifth of them more than one
+  ``HB4xp67`` gives, so the best 20 ps layout kept 5,289 cells on port
+  paths. With 25 ps a beat needs at most about 30 ps at FF, which one cell
+  covers. The minimum asks the chip to keep its side of the budget, as the
+  integration notes state.
+* Hold repair takes ``HB4xp67`` alone among the delay cells, pads only the
+  ends that miss its margin, and keeps the margins that the measured
+  difference to sign-off's extraction asks for. The ECO on routed wires
+  keeps 2 ps, since the flow's timer reads an endpoint with little slack up
+  to 1.94 ps high at FF. The repair after the tree reads placement wires,
+  which time port hold 2 to 3 ps below sign-off at the median, and it sizes
+  its chains from the delay cell's fastest corner, so at a margin of 0 it
+  put a second cell on beats whose need at SS one cell covers. It keeps
+  -4 ps, which leaves those ends to the ECO. The overflow and setup of the
+  layout moved widely with this margin, and -4 ps was the one value that
+  met the count, the overflow and setup together. In shift the scan
+  clock's arc through the mux takes 5.2 ps (FF) and 8.2 ps (SS) more from
+  every input path, so the ECO repairs hold a second time with the input
+  minimums lowered by 8.2 ps.
+* An earlier clock at the port registers was not taken. A lead of L takes
+  about 1.05 L off each need, but one cell a bit stays the floor until the
+  need falls to 0, which would take a lead of about 20 ps. The beat
+  registers lie -8.4 to +10.5 ps from the mean at FF, so that lead would
+  put the earliest at about -28 ps against the 30 ps that sign-off allows,
+  and the port taps of the planned trunk missed the tree's own limits when
+  they were built (CL-5).
+
+The run record Hold at the input ports gives the trials. Release 1.0
+counted its hold cells in the north band, which is 335.5 x 16 = 5,368 um2.
+Its 4,738 port registers take about 1,870 um2 as padded scan flops, the
+rest of the slices about 900 um2, and two cells a bit brought it to about
+62%, against 46% for the whole outline.
 
 Ingress credits
 ~~~~~~~~~~~~~~~
@@ -1107,29 +1154,31 @@ Planned and measured
    * - SLVT share
      - at most 32%
      - 11% at the first synthesis, 17.6% placed and 12.6% after the trial
-       tree (layout-9), 2.70% routed (layout-19)
+       tree (layout-9), 2.70% routed (layout-19), 2.67% on layout-20
    * - scheduling loop at SS
      - one cycle
      - +51.0 ps placed, +4.2 ps after the trial tree (layout-9), and
-       +40.1 ps for the whole block at sign-off (layout-19)
+       +40.1 ps for the whole block at sign-off (layout-19), +29.2 ps on
+       layout-20
    * - clock insertion
      - at most 350 ps (estimate 325 to 375 ps)
      - 239.2 ps, 258.1 ps with the functional SDC (layout-9 trial tree),
-       328.9 ps at SS on extracted wires (layout-19)
+       328.9 ps at SS on extracted wires (layout-19), 329.7 ps on layout-20
    * - clock skew
      - at most 80 ps
      - 71.0 ps, 77.9 ps with the functional SDC (layout-9 trial tree),
-       38.7 ps at SS on extracted wires (layout-19)
+       38.7 ps at SS on extracted wires (layout-19), 37.9 ps on layout-20
    * - hold cells on input port paths
-     - up to 8,962
+     - up to 8,962 with a 0 ps minimum, at most 4,642 with 25 ps
      - 8,365 (layout-9 trial tree), and 9,284 of 11,070 hold cells on
-       layout-19, 3.6% over, with the hold ECO's 1,114 included
-       (``scripts/port_hold_cells.py`` on the final netlist)
+       layout-19, 3.6% over, with the hold ECO's 1,114 included, and 4,370
+       of 4,866 on layout-20, release 1.1 (``scripts/port_hold_cells.py``
+       on the final netlist)
    * - global route overflow
      - none
-     - 43,633 tracks (layout-9), and on layout-19 27 tracks over the
-       adjusted capacity at the route that detailed routing follows, with
-       free tracks on every edge (open)
+     - 43,633 tracks (layout-9), 27 tracks over the adjusted capacity at
+       the route that detailed routing follows on layout-19, and 19 on
+       layout-20, with free tracks on every edge (open)
    * - sustained throughput
      - at least 94%
      - 100% (``test=workload``)
