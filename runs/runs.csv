@@ -58,15 +58,15 @@ layout-19-trial-g,grt-setup,-14.0,,-4.9,11,19,,,layout19.rst,real,514a3c1
 layout-19-trial-h,grt-setup,-10.3,,2.2,,24,,,layout19.rst,real,fa5db52
 layout-19,route,40.1,0.0,6.4,11,27,0,8901.2,layout19.rst,real,514a3c1
 layout-19-trial-i,grt-setup,13.1,,-5.4,348,105,,,layout19.rst,real,395ef9c
-layout-20-trial-a,route-flow,32.4,,,,24,,,input_port_hold.rst,real,pending
-layout-20-trial-b,route-flow,32.7,,,,44,,,input_port_hold.rst,real,pending
-layout-20-trial-c,route-flow,33.7,,,,41,,,input_port_hold.rst,real,pending
-layout-20-trial-m,route-flow,13.1,,,,43,0,,input_port_hold.rst,real,pending
-layout-20-trial-n,route-flow,41.1,,,,24,0,,input_port_hold.rst,real,pending
-layout-20-margin-0,route-flow,35.2,,,,41,0,,input_port_hold.rst,real,pending
-layout-20-margin-1,route-flow,32.7,,,,38,,,input_port_hold.rst,real,pending
-layout-20-margin-2,route-flow,-14.8,,,,32,0,,input_port_hold.rst,real,pending
-layout-20-margin-3,route-flow,41.7,,,,28,0,,input_port_hold.rst,real,pending
-layout-20-margin-5,route-flow,-9.8,,,,34,0,,input_port_hold.rst,real,pending
-layout-20-margin-10,route-flow,-18.4,,,,49,0,,input_port_hold.rst,real,pending
-layout-20,route,29.2,0.0,0.05,33,19,0,8396.5,layout20.rst,real,pending
+layout-20-trial-a,route-flow,32.4,,,,24,,,input_port_hold.rst,real,3fc6113
+layout-20-trial-b,route-flow,32.7,,,,44,,,input_port_hold.rst,real,3fc6113
+layout-20-trial-c,route-flow,33.7,,,,41,,,input_port_hold.rst,real,3fc6113
+layout-20-trial-m,route-flow,13.1,,,,43,0,,input_port_hold.rst,real,3fc6113
+layout-20-trial-n,route-flow,41.1,,,,24,0,,input_port_hold.rst,real,3fc6113
+layout-20-margin-0,route-flow,35.2,,,,41,0,,input_port_hold.rst,real,3fc6113
+layout-20-margin-1,route-flow,32.7,,,,38,,,input_port_hold.rst,real,3fc6113
+layout-20-margin-2,route-flow,-14.8,,,,32,0,,input_port_hold.rst,real,3fc6113
+layout-20-margin-3,route-flow,41.7,,,,28,0,,input_port_hold.rst,real,3fc6113
+layout-20-margin-5,route-flow,-9.8,,,,34,0,,input_port_hold.rst,real,3fc6113
+layout-20-margin-10,route-flow,-18.4,,,,49,0,,input_port_hold.rst,real,3fc6113
+layout-20,route,29.2,0.0,0.05,33,19,0,8396.5,layout20.rst,real,3fc6113
