@@ -1005,10 +1005,10 @@ outputs 0, 1 and 2, hold 82% of it, and at output 2 it sits over the two
 SRAMs at every height and little in the channel between them. Only about 6%
 lies within 1.5 um of the north band edge. So the band edge of DR-6 is not
 the limit, but the east-west wiring across the SRAM columns is. That was
-the state of layout-9. On the release layout, layout-19, the route that
-detailed routing follows has 27 tracks over the adjusted capacity, all on
-edges with free tracks, 20 of them at the outer edges of the SRAM pairs of
-outputs 1 and 2. There the mux groups' wires rise over the SRAM tops. M4 keeps its
+the state of layout-9. On layout-20, release 1.1, the route that detailed
+routing follows has 19 tracks over the adjusted capacity, all on edges with
+free tracks, 16 of them at the outer edge of output 1's SRAM pair, and
+layout-19 had 27. There the mux groups' wires rise over the SRAM tops. M4 keeps its
 routing margin only inside the SRAM pairs, for the SRAM pins, since no
 standard cell has a pin on M4 (Layout-19, the release layout, in the run
 records).
@@ -1074,9 +1074,9 @@ Three levers were weighed against that table.
   difference to sign-off's extraction asks for. The ECO on routed wires
   keeps 2 ps, since the flow's timer reads an endpoint with little slack up
   to 1.94 ps high at FF. The repair after the tree reads placement wires,
-  which time port hold 2 to 3 ps below sign-off at the median, and it sizes
-  its chains from the delay cell's fastest corner, so at a margin of 0 it
-  put a second cell on beats whose need at SS one cell covers. It keeps
+  which time port hold 2 to 3 ps below sign-off at the median. At a margin
+  of 0 it put a second cell on beats whose need at SS one cell covers, as
+  if it sized its chains from the delay cell's fastest corner. It keeps
   -4 ps, which leaves those ends to the ECO. The overflow and setup of the
   layout moved widely with this margin, and -4 ps was the one value that
   met the count, the overflow and setup together. In shift the scan
@@ -1119,8 +1119,9 @@ between three bits (4 to 7) and four bits (8 to 12), which was estimated at
 about 1% of the cells. The first placements at 8 gave about 56,000 cells, so
 ``OUTSTANDING`` is set to 4, the value nearest 50,000. Every bench run passes
 with it, and the workload still sustains 100%. The cell counts above were
-measured at 8. At 4, the release layout (layout-19) has 44,376 logic cells
-and 61,593 placed cells, the hold and port buffers included. The ingress
+measured at 8. At 4, layout-20 (release 1.1) has 44,520 logic cells and
+55,354 placed cells, the hold and port buffers included, where layout-19
+had 61,593. The ingress
 obeys the same limit, so the value is frozen with the interface.
 
 Planned and measured
@@ -1137,11 +1138,12 @@ Planned and measured
      - about 50,000 placed
      - 46,947 at the first synthesis, 47,092 with the chain registers,
        56,217 placed and 68,026 after the trial tree (layout-9), 61,593
-       placed with 44,376 logic cells on the release layout (layout-19)
+       placed with 44,376 logic cells on release 1.0 (layout-19), and
+       55,354 placed with 44,520 logic cells on release 1.1 (layout-20)
    * - flip-flops
      - about 10,500
      - 10,345 at the first synthesis, 10,939 with the chain registers,
-       10,683 on layout-19
+       10,683 on layouts 19 and 20
    * - scheduling unit
      - 1,700 flip-flops, 8,700 cells, 1,350 um2
      - 2,653 flip-flops, 19,647 cells, 2,819 um2 with padding

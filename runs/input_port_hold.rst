@@ -15,7 +15,8 @@ an input group, with the setup path of the same endpoint, in one OpenROAD
 session for each corner (``scripts/port_hold_terms.tcl``), and
 ``scripts/port_hold_terms.py`` splits each requirement into its terms. It
 read layout-19's final DEF with sign-off's own extraction (the SPEF of the
-``make signoff`` run of 2cc12ed) and the functional SDC of release 1.0. The
+fifth whole sign-off run on layout-19's build) and the functional SDC of
+release 1.0. The
 scan inputs were read the same way in shift, since the functional SDC holds
 their path at ``scan_en`` 0.
 
@@ -111,15 +112,16 @@ At SS every port endpoint keeps over 34 ps of slack at sign-off, so the FF
 rows set the margins. The ECO on routed wires keeps 2 ps, above the 1.94 ps
 by which the flow's timer reads an endpoint with little slack high. The
 repair after the tree reads placement wires, whose timing is low against
-sign-off at the median at both corners, and it keeps no margin, since the
-ECO then takes what the routed wires show.
+sign-off at the median at both corners, so it needs no margin of its own,
+since the ECO then takes what the routed wires show. It keeps -4 ps
+(section The margin after the tree).
 
 Trials
 ------
 
 Each trial started from the netlist of release 1.0 with the SDC and the
-settings below, and ran the whole layout with ``FLOW_CORES=4``. "Misses only" is the
-repair request in ``tools/hold_requests.tcl``. Cells are hold cells, counted
+settings below, and ran the whole layout with ``FLOW_CORES=4``. "Misses
+only" is the repair request in ``tools/hold_requests.tcl``. Cells are hold cells, counted
 by the repair's own messages after the tree and in the ECO and by
 ``scripts/port_hold_cells.py`` on the final netlist. The overflow is that of
 the route that detailed routing follows.
@@ -153,10 +155,10 @@ Three things set the count.
 * Without "misses only" the repair also pads ends that meet its margin
   narrowly. In g the ECO found 462 ends under its margin and added 1,525
   cells, and in j, with the request, 250 cells for 241 ends.
-* After the tree the repair sizes its chain from the delay cell's fastest
-  corner. A beat's need is larger at SS, so every beat whose SS need was
-  over about 34 ps took two cells, although one ``HB4xp67`` gives 53 ps
-  there. A margin of -10 ps stops it after one cell (l, 4,136 cells for
+* After the tree the repair put two cells on beats whose SS need was over
+  about 34 ps, although one ``HB4xp67`` gives 53 ps there. The counts fit a
+  repair that sizes its chain from the delay cell's fastest corner, which
+  was not traced inside the tool. A margin of -10 ps stops it after one cell (l, 4,136 cells for
   4,121 ends), but then every end within 10 ps of its need waits for the
   ECO.
 * With 20 ps the floor is too high. Every beat needs delay at FF, and on
@@ -207,7 +209,7 @@ The requirement on layout-20
 ----------------------------
 
 ``make port-hold-terms`` read the release layout the same way, on
-sign-off's extraction from the ``make signoff`` run of 756f74c and with the
+sign-off's extraction from the ``make signoff`` run of f0d4255 and with the
 25 ps minimum.
 
 ========  =====  =====  =========  ========  ====================  =========  =============  ==========  =====
@@ -215,19 +217,20 @@ group     ends   mean   reference  register  register mid against  hold time  ne
                         early      late      the mean                         mean / max     on paths    slack
 ========  =====  =====  =========  ========  ====================  =========  =============  ==========  =====
 FF
-requests  193    187.0  14.1       14.1      -6.9 / -1.2 / +7.4    6.5        -15.8 / 2.3    12          1.4
-beats     4,224  187.0  14.1       14.2      -7.8 / -0.6 / +7.5    6.2        12.6 / 24.7    4,347       1.4
-credits   4      187.0  14.1       14.3      -2.1 / +0.5 / +5.5    6.5        -16.2 / -12.7  0           12.7
+requests  193    187.0  14.1       14.1      -6.9 / -1.2 / +7.4    6.5        -15.7 / 2.3    86          10.2
+beats     4,224  187.0  14.1       14.2      -7.8 / -0.6 / +7.5    6.2        12.6 / 24.7    4,374       10.9
+credits   4      187.0  14.1       14.3      -2.1 / +0.5 / +5.5    6.5        -16.2 / -12.7  0           12.8
 SS
-requests  193    298.0  23.4       23.8      -6.9 / -1.2 / +7.4    7.8        -24.1 / -0.6   12          4.8
-beats     4,224  298.0  23.4       24.0      -8.7 / -0.5 / +7.6    -3.9       18.3 / 38.4    4,347       7.0
+requests  193    298.0  23.4       23.8      -6.9 / -1.2 / +7.4    7.8        -23.9 / -0.6   86          13.9
+beats     4,224  298.0  23.4       24.0      -8.7 / -0.5 / +7.6    -3.9       18.3 / 38.4    4,374       14.1
 credits   4      298.0  23.4       24.3      -5.5 / +1.4 / +4.7    7.9        -24.8 / -18.1  0           18.1
 ========  =====  =====  =========  ========  ====================  =========  =============  ==========  =====
 
 The worst beat needs 24.7 ps at FF, which one ``HB4xp67`` covers, and the
-beats' hold cells give 34.5 ps a path at FF on average against 58.2 ps on
-layout-19. The least slack of a port endpoint at FF fell from 10.4 to
-1.4 ps, since the repair now stops at its margin.
+beats' hold cells give 34.6 ps a path at FF on average against 58.2 ps on
+layout-19. The least functional slack of a port endpoint at FF is 10.2 ps,
+since the ECO's second repair keeps the 8.2 ps that shift takes. Before
+that repair, on the build of 756f74c, it was 1.4 ps.
 
 Shift mode and the scan enable
 ------------------------------
