@@ -32,6 +32,11 @@ commit 2cc12ed, which still rebuilds it.
 | sign-off sdc, constrained, exceptions, clocks | no verdict, while the project's `make check-constraints` and `make check-clock-tree` pass on the final SPEF | the timing audit at SS needs over 8 hours a run (Layout-20, release 1.1, in the run records) |
 | global route overflow | 19 tracks over the adjusted capacity at the route that detailed routing follows, on edges that all keep free tracks, and 0 router violations | the mux groups' wires crowd over the SRAM columns at the outer edges of the SRAM pairs (Layout-19, the release layout, in the run records) |
 
+Two figures of layout-20 have little margin. Hold at FF keeps 0.05 ps, at
+an SRAM's write data pin, and its overflow and setup rest on one build,
+since neighbouring settings of the hold repair moved them by up to 30
+tracks and 60 ps (Hold at the input ports, in the run records).
+
 ## Targets and results
 
 Every figure below is of layout-20, which `make signoff` built from a
@@ -68,9 +73,9 @@ so those figures are estimates.
 | power at TT | none | 78.2 mW, 57.1 mW of it in the SRAMs (estimate) | 78.2 mW | sign-off power |
 
 `OUTSTANDING` is 4, the value nearest the planned cell count. The placed
-count is above the estimate because the scheduling unit and the hold cells
-at the input ports are larger than planned (the plan, section Sizes and
-margins). The design is neither padded nor cut.
+count is above the estimate because the scheduling unit is larger than
+planned (the plan, section Sizes and margins). The design is neither padded
+nor cut.
 
 ## Using the repository
 
