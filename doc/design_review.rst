@@ -11,17 +11,19 @@ floorplan, budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards), recomputed its budgets, and reported only the
 faults they could show with a failing case. The plan was then fixed. A second
 review of the corrected plan, done the same way, found five more cases. Two
-more rows come from the layout runs, and the last table holds the findings of
+more rows come from the layout runs, the closure table holds the findings of
 the review of the first full pass, with one independent review of the
-floorplan change that followed.
+floorplan change that followed, and the last table those of the review of
+release 1.1's input minimum.
 
 The tables list the first review's findings (DR), its lesser points (L), the
-second review's cases (R2), the layout's findings (LY) and the closure
-review's findings (CL). The last column
+second review's cases (R2), the layout's findings (LY), the closure
+review's findings (CL) and the input minimum review's findings (IM). The last column
 names what covers each row: bench runs by their ``test`` name, the two Murphi
 models, the project's checks by their make target, and layout runs by their
 name in the run records. Every bench run named passes on the RTL with
-``OUTSTANDING`` at 4. Layout-19 is the release layout.
+``OUTSTANDING`` at 4. Layout-20 is the layout of release 1.1, and layout-19
+was that of release 1.0.
 
 Findings
 --------
@@ -362,7 +364,7 @@ made for CL-5.
        measured time.
      - Cost of the timing audit at SS on layout-13 (its sections Time per
        port and Where the time goes, on layout-18) and Layout-18, the first
-       release layout, and Layout-19, the release layout (run records),
+       release layout, and Layout-19, release 1.0 (run records),
        with the early run on the final DEF
        for sdc, constrained and exceptions, and ``make check-clock-tree``
        for the clock-pin slew and the port registers' offsets
@@ -477,7 +479,7 @@ made for CL-5.
        The trunk stays behind ``CLOCK_TRUNK`` so that its trial can be
        repeated.
      - plan, section Clock tree, and ``make check-clock-tree`` on
-       layout-19 (Layout-19, the release layout, section Clock tree check
+       layout-19 (Layout-19, release 1.0, section Clock tree check
        with the functional driver)
 
 Input minimum review
@@ -488,10 +490,10 @@ to the interface. Before the release layout was built, a reviewer with no
 part in it worked corners, the port registers' offsets and the neighbours'
 view through the specification, the plan and the change, first with a
 20 ps draft and then with the 25 ps that was built. The IM rows are those
-findings. The draft's figure of a reference register 4.8 ps ahead of the
-mean came from a split of the clock arrival that the clock mux's two arcs
-break. On the midpoint of early and late arrival the reference sits at the
-mean.
+findings. The draft placed the reference register 4.8 ps ahead of the
+mean, because it split the clock arrival in a way that the clock mux's two
+arcs make invalid. Taken at the midpoint of its early and late arrival, the
+reference register sits at the mean.
 
 .. list-table::
    :header-rows: 1
@@ -537,8 +539,9 @@ mean.
        give the new minimum, one cell a bit and the 4,642 target.
      - plan, sections Clock tree and Sizes and margins
    * - IM-5
-     - One ``HB4xp67`` gives 31.1 ps at FF after derate against a worst
-       beat need of 31 ps with 20 ps, nothing to spare.
+     - By the reviewer's estimate, one ``HB4xp67`` gives 31.1 ps at FF after
+       derate against a worst beat need of 31 ps with 20 ps, nothing to
+       spare. On layout-19's paths it gave 34.2 ps.
      - low
      - With 25 ps the worst need at FF is about 26 ps on layout-19's
        terms. The trials give the beats that took a second cell.
@@ -575,7 +578,7 @@ mean.
    * - IM-10
      - Asking the chip for data 25 ps after M doubles the margin, since the
        block's check starts them 25 ps after the reference register's early
-       clock, 13.4 ps before M at FF.
+       clock, 13.4 ps before M at FF on layout-19 and 14.1 ps on layout-20.
      - medium
      - The requirement counts from that early clock, as the check does,
        and the integration notes give it as a time after M per corner.
@@ -596,20 +599,22 @@ mean.
    * - IM-13
      - In shift the minimum was 0 ps, and sign-off checks hold at the scan
        flops' data pins there. With 25 ps the worst data pin still missed
-       by 3.7 ps at FF, since ``scan_clk`` enters the clock mux on an arc
+       by 3.8 ps at FF, since ``scan_clk`` enters the clock mux on an arc
        with more spread.
      - high
-     - The neighbours' inputs keep 25 ps in shift, and the ECO repairs hold
-       a second time in the shift mode with the case on ``scan_en`` lifted,
-       so that the router's timer checks those pins.
+     - The neighbours' inputs keep 25 ps in shift. The ECO repairs hold a
+       second time in the functional mode, with every input minimum lowered
+       by 8.2 ps and the case on ``scan_en`` lifted, so that the router's
+       timer checks those pins.
      - Hold at the input ports (run records), section Shift mode and the
        scan enable, and sign-off slack on the release layout
    * - IM-14
      - The shift requirement gave no time after the ``scan_clk`` pin that
        the chip could check.
      - medium
-     - The integration notes give the shift mean and the reference
-       register's early clock per corner.
+     - Not yet given. The integration notes ask for the minimum against the
+       scan clock's reference register, without figures, and the point
+       stays open.
      - integration notes, section Port budgets
    * - IM-15
      - The 25 ps is a real requirement at the capture edge on ``scan_clk``,

@@ -403,13 +403,10 @@ outputs, has a buffer at its pin since layout-16, a BUFx2 on an input and a
 BUFx4 on an output. Every other port meets a register directly, except the
 scan ports, which have a BUFx4 each, and ``clk``, which feeds the clock tree.
 
-The functional inputs have a minimum of 25 ps, below the 50 ps that the
-specification's limits permit, and the interface specification derives it
+The functional inputs have a minimum of 25 ps, within the specification's limits, which allow a minimum of up to 50 ps, and the interface specification derives it
 in its section Port timing. The block's hold check starts their data 25 ps
 after the reference register's early clock, which on layout-20 is 14.1 ps
-before M at FF and 23.4 ps before it at SS on sign-off's extraction, where
-M is 187.0 ps and 298.0 ps. M is the register mean of the
-Clocks table, a time after the ``clk`` pin. A neighbour's launch at FF
+before M at FF and 23.4 ps before it at SS on sign-off's extraction, where sign-off's extraction puts M at 187.0 ps at FF and 298.0 ps at SS after the ``clk`` pin, slightly below the register mean of the Clocks table. A neighbour's launch at FF
 through a DFFHQNx1 and a BUFx4 of the LVT library takes 41.8 ps at 5% early
 derate, so a launching register clocked no more than 15 ps before that
 early clock needs nothing more. A neighbour built to this block's rules may
@@ -624,7 +621,7 @@ Open
   adjusted capacity, 16 of them at the outer edge of output 1's SRAM pair,
   all on edges with free tracks. Detailed routing left no violation.
   Removing them needs more horizontal room over the SRAM columns, a
-  floorplan change (Layout-19, the release layout, in the run records).
+  floorplan change (Layout-19, release 1.0, in the run records).
 - Hold at FF keeps only 0.05 ps at sign-off, at an SRAM's write data pin,
   so a change of extraction or library could take it below 0.
 - ``scan_en`` is not timed between shift and capture, and the settling

@@ -114,8 +114,9 @@ Where the neighbours' clocks or cells do not give the minimum, the chip pads
 the wires between the blocks.
 
 The same inputs keep 25 ps in shift mode, since the neighbours shift on
-``scan_clk`` through the same launch. The scan inputs and ``rst_n`` keep
-0 ps, since the tester drives them. Outputs have
+``scan_clk`` through the same launch. The scan inputs keep 0 ps, since the
+tester drives them. ``rst_n`` has no hold check in functional mode and
+0 ps in shift. Outputs have
 a minimum of 0 ps. They may change at M itself, and a neighbour that
 captures later covers the difference with its own hold margin.
 

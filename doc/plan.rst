@@ -1010,7 +1010,7 @@ routing follows has 19 tracks over the adjusted capacity, all on edges with
 free tracks, 16 of them at the outer edge of output 1's SRAM pair, and
 layout-19 had 27. There the mux groups' wires rise over the SRAM tops. M4 keeps its
 routing margin only inside the SRAM pairs, for the SRAM pins, since no
-standard cell has a pin on M4 (Layout-19, the release layout, in the run
+standard cell has a pin on M4 (Layout-19, release 1.0, in the run
 records).
 
 Wires from a slice
@@ -1066,7 +1066,7 @@ Three levers were weighed against that table.
 * The input minimum takes its value off every need. With 20 ps every beat
   still needed delay at FF and about a fifth of them more than one
   ``HB4xp67`` gives, so the best 20 ps layout kept 5,289 cells on port
-  paths. With 25 ps a beat needs at most about 30 ps at FF, which one cell
+  paths. With 25 ps a beat needs at most about 26 ps at FF on layout-19's terms, and 24.7 ps on layout-20, which one cell
   covers. The minimum asks the chip to keep its side of the budget, as the
   integration notes state.
 * Hold repair takes ``HB4xp67`` alone among the delay cells, pads only the
@@ -1092,10 +1092,10 @@ Three levers were weighed against that table.
   they were built (CL-5).
 
 The run record Hold at the input ports gives the trials. Release 1.0
-counted its hold cells in the north band, which is 335.5 x 16 = 5,368 um2.
-Its 4,738 port registers take about 1,870 um2 as padded scan flops, the
-rest of the slices about 900 um2, and two cells a bit brought it to about
-62%, against 46% for the whole outline.
+counted its hold cells in the north band, 329.99 x 16 = 5,280 um2 of core.
+Its 4,738 port registers take about 1,870 um2 as padded scan flops and the
+rest of the slices about 900 um2. Two delay cells a bit added about 520 um2
+there, and one ``HB4xp67`` a bit adds about 430 um2.
 
 Ingress credits
 ~~~~~~~~~~~~~~~

@@ -112,9 +112,9 @@ At SS every port endpoint keeps over 34 ps of slack at sign-off, so the FF
 rows set the margins. The ECO on routed wires keeps 2 ps, above the 1.94 ps
 by which the flow's timer reads an endpoint with little slack high. The
 repair after the tree reads placement wires, whose timing is low against
-sign-off at the median at both corners, so it needs no margin of its own,
-since the ECO then takes what the routed wires show. It keeps -4 ps
-(section The margin after the tree).
+sign-off at the median at both corners. It can therefore take a negative
+margin and leave the near ends to the ECO on routed wires, and it keeps
+-4 ps (section The margin after the tree).
 
 Trials
 ------
@@ -167,9 +167,10 @@ Three things set the count.
   put 938 cells onto beats that already had one, and port paths kept 5,463
   cells. The best 20 ps trial, i, kept 5,289.
 
-With 25 ps the beats need at most about 30 ps at FF and one cell covers
-every one of them. Trial m met the count with 4,109 but lost the overflow
-(43 tracks) and setup (+13.1 ps on the flow's extraction). Trial n met both.
+With 25 ps the beats need at most about 26 ps at FF on layout-19's terms,
+and one cell covers Trial m met the count with 4,109, but its overflow rose to 43 tracks and its
+setup on the flow's extraction fell to +13.1 ps. Trial n met the count with
+the overflow at 24 tracks and setup at +41.1 ps.
 
 The margin after the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,7 +229,8 @@ credits   4      298.0  23.4       24.3      -5.5 / +1.4 / +4.7    7.9        -2
 
 The worst beat needs 24.7 ps at FF, which one ``HB4xp67`` covers, and the
 beats' hold cells give 34.6 ps a path at FF on average against 58.2 ps on
-layout-19. The least functional slack of a port endpoint at FF is 10.2 ps,
+layout-19. The 4,374 cells on 4,224 beat paths mean that some beats still
+carry a second cell. The least functional slack of a port endpoint at FF is 10.2 ps,
 since the ECO's second repair keeps the 8.2 ps that shift takes. Before
 that repair, on the build of 756f74c, it was 1.4 ps.
 

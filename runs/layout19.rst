@@ -1,5 +1,5 @@
-Layout-19, the release layout
-=============================
+Layout-19, release 1.0
+======================
 
 Layout-19 is the layout that ``make signoff`` built from a clean checkout
 of commit 2cc12ed, with ``FLOW_CORES=8``. It starts from layout-18's

@@ -83,7 +83,7 @@ Sign-off
 The sign-off command of the ``make signoff`` run started at 07:09
 and had its verdict in every check outside the timing audit after 585 s.
 All 23 of them passed, and rebuilt, frozen and antenna had nothing to
-judge. The mutants left survivors 0, 9 and 101, as on layout-19. The
+judge. Three mutants survived, numbers 0, 9 and 101, as on layout-19. The
 ``--record`` run on the same build renewed ``runs/signoff.csv``.
 
 ================  ===================================================
@@ -93,7 +93,7 @@ setup at SS       +29.2 ps in func, +5,389.6 ps in shift
 hold              +0.05 ps at FF in both modes, at
                   ``g_output[1].u_output.u_sram_high.u_macro/wdata_in[39]``
 placed cells      55,354, 44,520 of them logic cells
-cell area         8,396.5 um2, 47.3% of the core
+cell area         8,396.5 um2, 47.3% utilization with the SRAMs
 power at TT       78.2 mW, 57.1 mW of it in the SRAMs
 static drop       1.86% on VDD, 1.58% on VSS
 DRC               pass, 32,827 markers in 12 rules that stock blocks break
@@ -107,3 +107,26 @@ A clean checkout of commit 2cc12ed, built with ``make final`` and
 ``FLOW_CORES=8`` in a work tree of its own during the same session, gave
 layout-19's ``6_final.def`` byte for byte, with 11,070 hold cells and
 9,284 on input port paths.
+
+Timing audit
+------------
+
+The audit of both modes was set up by 07:21 and was still in its first
+pass when the session ended, so the run has no verdict. The rows are the
+audit tables' ``before-`` rows, read every 5 minutes. A full pass of
+layout-19 had 10,157 of them in func and 10,159 in shift.
+
+====================  ================  ================
+audit at SS           func              shift
+====================  ================  ================
+rows at 07:26         1,163             1,145
+rows at 08:06         3,257             2,953
+rows a minute         52.4              45.2
+first pass, expected  about 3 h 10 min  about 3 h 40 min
+====================  ================  ================
+
+At these rates the first passes end at about 10:20 and 10:45. Layout-19's
+second passes ran slower than its first, so a whole audit needs over 7
+hours in func and about 8 in shift, as on layouts 18 and 19, beyond what a
+run on the build machine may last. The project's ``make check-constraints``
+and ``make check-clock-tree`` stand in for the four checks that wait on it.

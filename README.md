@@ -21,7 +21,8 @@ commit f0d4255, and every figure below comes from that build. It gives the
 neighbours' inputs a 25 ps minimum delay and repairs their hold with one
 delay cell a bit, which took the hold cells from 11,070 to 4,866, and those
 on input port paths from 9,284 to 4,370, with every target of release 1.0
-still met. The later commits change only records and documents. The block
+still met. The later commits change records, documents and the hold terms
+script, which the layout does not use. The block
 is **not signed off**. Sign-off's four checks behind its timing audit have
 no verdict, since the audit outlasts a run on the build machine, and the
 global route overflow stays open at 19 tracks. Release 1.0 is layout-19 at
@@ -30,12 +31,12 @@ commit 2cc12ed, which still rebuilds it.
 | item | best figure | cause |
 |---|---|---|
 | sign-off sdc, constrained, exceptions, clocks | no verdict, while the project's `make check-constraints` and `make check-clock-tree` pass on the final SPEF | the timing audit at SS needs over 8 hours a run (Layout-20, release 1.1, in the run records) |
-| global route overflow | 19 tracks over the adjusted capacity at the route that detailed routing follows, on edges that all keep free tracks, and 0 router violations | the mux groups' wires crowd over the SRAM columns at the outer edges of the SRAM pairs (Layout-19, the release layout, in the run records) |
+| global route overflow | 19 tracks over the adjusted capacity at the route that detailed routing follows, on edges that all keep free tracks, and 0 router violations | the mux groups' wires crowd over the SRAM columns at the outer edges of the SRAM pairs (Layout-19, release 1.0, in the run records) |
 
-Two figures of layout-20 have little margin. Hold at FF keeps 0.05 ps, at
-an SRAM's write data pin, and its overflow and setup rest on one build,
-since neighbouring settings of the hold repair moved them by up to 30
-tracks and 60 ps (Hold at the input ports, in the run records).
+Hold at FF keeps only 0.05 ps, at an SRAM's write data pin. The overflow
+and setup of layout-20 rest on one build, because neighbouring settings of
+the hold repair moved them by up to 30 tracks and 60 ps (Hold at the input
+ports, in the run records).
 
 ## Targets and results
 
