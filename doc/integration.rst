@@ -66,7 +66,8 @@ build. Release 1.0 is layout-19, from commit 2cc12ed.
      - 1.86% on ``VDD``, 1.58% on ``VSS`` (Power)
      - sign-off ir
    * - power at TT
-     - 78.2 mW, with each SRAM taken as 2.5 mW (estimate)
+     - 78.2 mW, with each SRAM at its Liberty view's power plus 2.5 mW,
+       about 7.1 mW (estimate)
      - sign-off power
    * - slew, capacitance, port buffers
      - pass, 511 port buffers
@@ -196,10 +197,11 @@ the derated view, the SRAM read path of 240 ps in the plan's timing budget,
 and the clock tree figures, which carry the SRAM clock pins' load from the
 same view. The models' port arcs start or end at flip-flops (interface
 specification, section Ports), so they meet the SRAM view only through that
-clock load. The power and drop figures take each SRAM as 2.5 mW, the
-specification's figure, and are estimates as well. The platform has no
-layout of the SRAM either, so DRC and LVS stop at its boundary, and the
-chip's merge must supply its layout.
+clock load. The power and drop figures take each SRAM at the internal
+power of that view plus the specification's 2.5 mW, about 7.1 mW in all,
+and are estimates as well. The platform has no layout of the SRAM either,
+so DRC and LVS stop at its boundary, and the chip's merge must supply its
+layout.
 
 The abstract blocks every layer that the block uses over the whole die,
 except the reserved M6 and M7 tracks (Abutment and reserved tracks). A
@@ -568,11 +570,14 @@ VSS    1.58%            at most 1.42%
 =====  ===============  ===========================================
 
 The figures are from the sign-off of layout-20. The drop is static, at
-TT, with the workload's activity, each SRAM at 2.5 mW and ideal supplies at
-every M9 pin, and the worst point is an SRAM at 13.0 mV on ``VDD`` and
-11.1 mV on ``VSS``. The block's own limit is 3%, so a chip that needs a
-larger share for its grid must have that limit lowered to 3% less its
-share and the block signed off again at it.
+TT, with the workload's activity, each SRAM at its Liberty view's power
+plus 2.5 mW, about 7.1 mW, and ideal supplies at every M9 pin. The worst
+point is an SRAM at 13.0 mV on ``VDD`` and 11.1 mV on ``VSS``. The drop is
+therefore measured above the 2.5 mW per SRAM that the specification
+requires, and the chip's shares in the table rest on that heavier load.
+The block's own limit is 3%, so a chip that needs a larger share for its
+grid must have that limit lowered to 3% less its share and the block signed
+off again at it.
 
 Scan
 ----

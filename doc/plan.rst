@@ -483,11 +483,18 @@ Test and scan
 Every flip-flop is on a scan chain except the two of the reset synchronizer.
 The layout swaps every flip-flop for its scan twin (SDFHx1 to SDFHx3) after
 the floorplan and ties ``scan_en`` to every SE pin. After global placement it
-stitches 32 chains by location. Chain k takes the k-th horizontal strip of
-flops from the south, runs east through the strip's lower half and back west
-through its upper half, so that ``scan_in[k]`` and ``scan_out[k]`` both sit
-on the west edge beside the strip. Each ``scan_out`` pin has a buffer of its
-own. The chain order is written to ``scan_chains.txt`` in the flow's results.
+stitches 32 chains by location. The flops are put in one order band by band,
+first the south band stretch by stretch between the SRAM columns, then the
+middle band east to west, then the north band west to east. Within a stretch
+the order runs up and down columns 2 um wide. That order is cut into 32
+chains of equal length, to within one flop. The pins of chain k sit on the
+west edge at the middle of the k-th of 32 equal steps of the core height,
+chain 0 at the south, so a chain's flops can lie anywhere along the block.
+Each scan port has a buffer of its own, the ``scan_in`` buffer at its pin
+and the ``scan_out`` buffer at the chain's last flop. The last chain ends at
+the east end of the north band, and its ``scan_out`` wire runs about 330 um
+to the west pin. The chain order is written to ``scan_chains.txt`` in the
+flow's results.
 
 The plan expected about 10,500 flip-flops. The netlist of layout-9 has
 10,939, so a chain holds about 342, well under the limit of 600. ASAP7 scan
@@ -668,7 +675,8 @@ buffers, which the channel provides.
      - M4
      - ``test_mode``, ``rst_n``, ``clk``, ``scan_clk`` and ``scan_en`` at
        the middle, four tracks apart, and each chain's ``scan_in`` and
-       ``scan_out`` beside its strip
+       ``scan_out`` at 32 equal steps of the core height, chain 0 at the
+       south
 
 The pin order is written out for both neighbours by ``make pin-order``, from
 the final layout. The integration notes describe the file.
@@ -745,7 +753,9 @@ The static drop must stay within 3% per rail, with each SRAM taken as
 2.5 mW (20 mW for the eight). The slice has no inner levels, so the whole
 3% is its own, measured from its M9 pins. On the chip the drop of the chip's
 own grid to these pins adds to it, and the integration notes say how that is
-to be shared. Sign-off measured 1.86% on VDD and 1.58% on VSS on layout-16,
+to be shared. Sign-off takes each SRAM at its Liberty view's power plus
+2.5 mW, about 7.1 mW, so it measures the drop above the required load.
+Sign-off measured 1.86% on VDD and 1.58% on VSS on layout-16,
 worst at the SRAMs of output 0 (Detailed route, ECO and sign-off checks of
 layout-15 and layout-16). Layout-13, whose core straps crossed each SRAM
 only once or twice, had 8.49% and 7.54%.

@@ -18,7 +18,8 @@ drop check::
    signoff run signoff/marsala_xbar.toml --only ir --out build/so-ir -j 2
 
 The check runs the workload on the DEF's netlist, extracts it and takes the
-power of each instance (79.1 mW at TT, each SRAM at 2.5 mW), then solves
+power of each instance (79.1 mW at TT, each SRAM at its Liberty view's
+power plus 2.5 mW), then solves
 each net fed at its 31 block pins on M9. One run takes 21 to 24 minutes.
 
 To judge a grid change on the same cells and wires, we rebuilt the grid on

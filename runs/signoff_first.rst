@@ -59,4 +59,5 @@ at outputs 2 and 3, where the global route still overflowed. DRC ran on 55
 of the die's 272 windows. LVS found 352 shorts and 7 opens. Placement,
 macros, grid, antenna (the kit has no antenna rules) and power passed. The
 static drop, 8.5% on VDD and 7.5% on VSS against 3%, peaks inside the SRAM
-columns of outputs 1 and 2, with each SRAM at 2.5 mW.
+columns of outputs 1 and 2, with each SRAM at its Liberty view's power plus
+2.5 mW.

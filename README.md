@@ -44,9 +44,11 @@ Every figure below is of layout-20, which `make signoff` built from a
 clean checkout of commit f0d4255 (Layout-20, release 1.1, in the run
 records). Its layout comes from commit 528116d, and the later commit
 changes only a check's message. Sign-off figures come from that run and
-from the `--record` run on the same build. SRAM timing and power rest on
-the kit's typical-only SRAM view and the specification's 2.5 mW per SRAM,
-so those figures are estimates.
+from the `--record` run on the same build. SRAM timing rests on the kit's
+typical-only SRAM view, and the power and drop take each SRAM at that
+view's internal power plus the specification's 2.5 mW, about 7.1 mW, so
+those figures are estimates. The drop is therefore measured above the
+required load.
 
 | target | limit | release 1.1 (layout-20) | release 1.0 (layout-19) | run |
 |---|---|---|---|---|
@@ -64,14 +66,14 @@ so those figures are estimates.
 | SLVT share | 32% of cells or less | 2.67% (1,476 of 55,354) | 2.70% | `make check-vt-share` |
 | clock insertion | 350 ps or less | 329.7 ps at SS, 251.0 at TT, 207.2 at FF | 328.9 ps at SS | `make check-clock-tree` on the final SPEF |
 | clock skew | 80 ps or less | 37.9 ps at SS, 36.5 at TT, 38.5 at FF | 38.7 ps at SS | `make check-clock-tree` on the final SPEF |
-| static IR drop, 2.5 mW per SRAM | 3% per rail | 1.86% on VDD, 1.58% on VSS | 1.86% on VDD, 1.58% on VSS | sign-off ir |
+| static IR drop, 2.5 mW per SRAM | 3% per rail | 1.86% on VDD, 1.58% on VSS, with each SRAM at about 7.1 mW | 1.86% on VDD, 1.58% on VSS | sign-off ir |
 | scan chains | at most 600 flops | 32 chains, at most 334 flops, all shift | the same | `make scanshift` |
 | manufacturability rules | 0 exceptions to each | 0 on 51 clock nets, 0 padding, 0 reserved tracks | the same | `make check-rules` |
 | routing | no overflow, no router violations | 19 tracks over the adjusted capacity at the route that detailed routing follows, on edges that all keep free tracks (open), and 0 violations | 27 tracks, 0 violations | flow log, sign-off routing |
 | DRC and LVS | no class of error beyond a stock block's | pass (32,827 markers of stock classes), LVS pass | pass, LVS pass | sign-off drc, lvs |
 | hold cells on input port paths | at most 4,642 | 4,370 of 4,866 hold cells | 9,284 of 11,070 | `scripts/port_hold_cells.py` on the final netlist |
 | placed cells | about 50,000 (estimate) | 55,354 placed, 44,520 logic cells, 8,396.5 um2 | 61,593 placed, 8,901.2 um2 | sign-off size |
-| power at TT | none | 78.2 mW, 57.1 mW of it in the SRAMs (estimate) | 78.2 mW | sign-off power |
+| power at TT | none | 78.2 mW, 57.1 mW of it in the SRAMs, each at its Liberty view's power plus 2.5 mW (estimate) | 78.2 mW | sign-off power |
 
 `OUTSTANDING` is 4, the value nearest the planned cell count. The placed
 count is above the estimate because the scheduling unit is larger than
