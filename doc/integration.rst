@@ -301,7 +301,11 @@ again.
      - cycle r+8, ``READY_DELAY`` cycles after edge r
 
 With the shortest reset, ready is therefore low for twelve cycles in either
-mode. While a ready signal is low the block ignores every input behind it.
+mode. In the cycle in which ready falls, grants, ``ing_credit`` pulses and
+egress beats may still come from the state before the reset, and the
+neighbours ignore them. From the next cycle until ready rises,
+``gnt_valid``, ``gnt_mgmt``, ``ing_credit`` and ``egr_valid`` are 0. While a
+ready signal is low the block ignores every input behind it.
 The neighbours must act on a low ready within ``NEIGHBOUR_RESPONSE`` (4)
 cycles.
 

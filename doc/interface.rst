@@ -142,8 +142,9 @@ Request link
 A request is one cycle with ``req_valid[i]`` at 1. It names an output on
 ``req_port``. An ingress may send one request per cycle. The slice counts
 requests per input and output that have not been granted yet. An ingress must
-keep the number of its requests to output ``o`` that have not been granted,
-counted when it sends a new one and including it, at ``OUTSTANDING`` or below.
+keep the number of its requests to output ``o`` that have not been granted
+(a dropped request does not count), counted when it sends a new one and
+including it, at ``OUTSTANDING`` or below.
 Such a request is always accepted. Requests are never withdrawn: every
 accepted request is granted once.
 
@@ -201,9 +202,11 @@ claim, and disabling an output drops its claim and releases the slot.
 
 The round-robin pointer of an output moves past an input only when the output
 grants or claims it. While an input has a request waiting for output ``o``
-and ``o`` is enabled and has egress credits, ``o`` grants that input within
-600 cycles. The bench asserts this bound. The model of the scheduling pipeline
-checks the same property at its reduced size.
+and ``o`` is enabled and holds at least one egress credit in every cycle of
+the wait, ``o`` grants that input within 600 cycles. A waiting ``req_mgmt``
+is granted within 600 cycles once the management unit holds no command. The
+bench asserts the bound for data requests, and the model of the scheduling
+pipeline checks it at its reduced size.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -218,10 +221,9 @@ a request that finds ``OUTSTANDING`` requests    The pair's grants on the pins u
 of its pair waiting                              request are counted first. If one of them leaves fewer than
                                                  ``OUTSTANDING`` waiting, the request is accepted, otherwise it is
                                                  dropped and flagged (section Request link).
-a grant and a disable of the same output         A grant decided in the cycle in which the write to ``CONTROL``
-                                                 executes stands. No data grant for the output is decided after it.
-                                                 Every data grant for the output on the pins precedes the reply's
-                                                 first beat on output 0.
+a grant and a disable of the same output         A data grant of the output can be on the pins up to 4 cycles after
+                                                 the command's fourth beat, and none later. Every data grant for the
+                                                 output on the pins precedes the reply's first beat on output 0.
 a management reply and a data grant on           The reply goes first. A data grant waits for the next four-cycle
 output 0                                         opening of output 0.
 a data request and a management request from     Both are served. They are granted in different cycles, at least four
@@ -264,8 +266,10 @@ cell it has room for. The slice starts with no credits after reset. It holds
 up to ``EGRESS_CREDITS_MAX`` credits per output, and spends one for each cell
 it sends. A credit that arrives in the cycle in which a cell starts is added
 after that cell's credit is spent, so it is dropped only when the count would
-still exceed ``EGRESS_CREDITS_MAX``. A cell is sent as four beats in
-consecutive cycles, with
+still exceed ``EGRESS_CREDITS_MAX``. A cell that waits only for an egress
+credit starts on the pins 4 cycles after the credit. A credit arrives in the
+cycle in which a cell starts when it is on the pins 4 cycles before the
+cell's first beat. A cell is sent as four beats in consecutive cycles, with
 ``egr_valid`` at 1 in all of them, ``egr_sop`` in the first and ``egr_eop`` in
 the last. ``egr_data`` carries the beats in the order they arrived, and
 ``egr_mgmt`` is 1 in all four beats of a management reply on output 0.
@@ -292,6 +296,15 @@ Input 0 sends a command in the window of a management grant. The slice takes
 in one command at a time. It executes it and writes a reply cell into output
 0's buffer, where one slot is kept for replies. The reply leaves on output 0
 with ``egr_mgmt`` set, in order with the data cells of output 0.
+
+The reply takes the first opening of output 0 that is at least 6 cycles
+after the command's fourth beat and finds the reply slot free. It is
+ordered among output 0's cells as a data grant on the pins in the cycle of
+that opening would be. The reply slot is free again from 2 cycles after the
+previous reply's last beat. The unit holds a command from its
+``gnt_mgmt``, so a waiting ``req_mgmt`` is granted no earlier than 11 cycles
+after the reply's opening, or 6 cycles after the fourth beat of a dropped
+command.
 
 Command and reply cells
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,8 +333,7 @@ all       other bits   0
 
 All bits of a command that the table does not name are ignored. A command
 with a framing error is dropped without a reply and counted in
-``MGMT_DROPS``. The management unit is free for the next command once the
-reply's last beat has been written, or once a bad command has been dropped.
+``MGMT_DROPS``.
 
 Registers
 ~~~~~~~~~
@@ -329,19 +341,25 @@ Registers
 Registers are 32 bits wide. Counters count from 0 after reset and wrap. A
 write to a read-only register is refused with status ``0x03``.
 
-==========  ===================  ======  ==============  ==========================================================
-address     name                 access  reset           contents
-==========  ===================  ======  ==============  ==========================================================
+A reply shows the registers as they stand 3 cycles after the command's
+fourth beat, and a write takes effect in that cycle. An event shows in the
+registers from the number of cycles after it is on the pins that the tables
+give. ``PROTOCOL_ERRORS`` counts the cycles in which at least one flag event
+shows, so events that show in the same cycle count once.
+
+==========  ===================  ======  ==============  ================================================  ======================================
+address     name                 access  reset           contents                                          shows an event from
+==========  ===================  ======  ==============  ================================================  ======================================
 ``0x00``    ``ID``               RO      ``0x4D584241``  block identity
 ``0x01``    ``CONTROL``          RW      ``0x0000000F``  ``[3:0]`` ``OUTPUT_ENABLE``, one bit per output
 ``0x02``    ``SCRATCH``          RW      ``0x00000000``  free for software
-``0x03``    ``ERROR_FLAGS``      RW1C    ``0x00000000``  sticky protocol errors, written 1 clears a bit
-``0x04``    ``PROTOCOL_ERRORS``  RO      0               cycles with at least one protocol error event
-``0x08+o``  ``CELLS_IN[o]``      RO      0               data cells written into output ``o``'s buffer
-``0x0C+o``  ``CELLS_OUT[o]``     RO      0               data cells sent on output ``o``
-``0x10+o``  ``DROPS[o]``         RO      0               data cells for output ``o`` dropped for framing
-``0x14``    ``MGMT_DROPS``       RO      0               management commands dropped for framing
-==========  ===================  ======  ==============  ==========================================================
+``0x03``    ``ERROR_FLAGS``      RW1C    ``0x00000000``  sticky protocol errors, written 1 clears a bit    as its flags below
+``0x04``    ``PROTOCOL_ERRORS``  RO      0               cycles in which at least one flag event shows     as the flags below
+``0x08+o``  ``CELLS_IN[o]``      RO      0               data cells written into output ``o``'s buffer     6 cycles after the cell's fourth beat
+``0x0C+o``  ``CELLS_OUT[o]``     RO      0               data cells sent on output ``o``                   4 cycles after its first egress beat
+``0x10+o``  ``DROPS[o]``         RO      0               data cells for output ``o`` dropped for framing   6 cycles after the cell's fourth beat
+``0x14``    ``MGMT_DROPS``       RO      0               management commands dropped for framing           3 cycles after the command's fourth beat
+==========  ===================  ======  ==============  ================================================  ======================================
 
 Replies count in neither ``CELLS_IN[0]`` nor ``CELLS_OUT[0]``. Other
 addresses answer with status ``0x01``. When a command has several faults, an
@@ -350,20 +368,21 @@ unknown opcode (``0x02``) is reported first, then an unknown address
 
 ``ERROR_FLAGS`` bits:
 
-===  ===========================  ==========================================================
-bit  name                         raised when
-===  ===========================  ==========================================================
-0    ``REQUEST_OVERFLOW``         a request finds its counter at ``OUTSTANDING``
-1    ``MGMT_REQUEST``             ``req_mgmt`` arrives while one is already waiting
-2    ``STRAY_BEAT``               ``ing_valid`` is 1 outside every window
-3    ``EGRESS_CREDIT_OVERFLOW``   an egress credit arrives at ``EGRESS_CREDITS_MAX``
-4    ``FRAMING``                  a data cell or command is dropped for its framing
-===  ===========================  ==========================================================
+===  ===========================  ====================================================  ============================================
+bit  name                         raised when                                           shows from
+===  ===========================  ====================================================  ============================================
+0    ``REQUEST_OVERFLOW``         a request finds its counter at ``OUTSTANDING``        6 cycles after the request
+1    ``MGMT_REQUEST``             ``req_mgmt`` arrives while one is already waiting     5 cycles after the ``req_mgmt``
+2    ``STRAY_BEAT``               ``ing_valid`` is 1 outside every window               3 cycles after the beat
+3    ``EGRESS_CREDIT_OVERFLOW``   an egress credit arrives at ``EGRESS_CREDITS_MAX``    4 cycles after the credit
+4    ``FRAMING``                  a data cell or command is dropped for its framing     6 cycles after a data cell's fourth beat, 3
+                                                                                        after a command's
+===  ===========================  ====================================================  ============================================
 
 A write sets ``CONTROL`` and ``SCRATCH`` from bits ``[31:0]`` of beat 1, with
 unused bits of ``CONTROL`` read as 0. A write to ``ERROR_FLAGS`` clears the
-bits that are 1 in the write data, and a flag raised in the same cycle stays
-set.
+bits that are 1 in the write data, and a flag event that shows in the cycle
+in which the write takes effect stays set.
 
 Reset and ready
 ---------------
@@ -395,7 +414,12 @@ A reset of the slice alone, while its neighbours run, does the following:
   credit is lost, and the counters and ``ERROR_FLAGS`` clear;
 - cells being sent on an egress link stop, possibly in mid-cell; the egress
   drops a cell whose last beat it has not seen when ``egr_ready`` falls;
-- ``ing_credit`` pulses due for windows granted before the reset are not sent.
+- ``ing_credit`` pulses for windows granted before the reset are not sent if
+  they fall due after the cycle in which ready falls;
+- in the cycle in which ready falls, grants, ``ing_credit`` pulses and egress
+  beats may still come from the state before the reset, and the neighbours
+  ignore them. From the next cycle until ready rises, ``gnt_valid``,
+  ``gnt_mgmt``, ``ing_credit`` and ``egr_valid`` are 0.
 
 The neighbours must react to ``ing_ready`` or ``egr_ready`` at 0 within
 ``NEIGHBOUR_RESPONSE`` cycles. An ingress then drops all its requests, grants
